@@ -25,6 +25,8 @@ bench-mutants:
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
+include scripts/scan.mk
 
 # the small layout picture of runs/, from the placed database
 picture: build/flow/place.odb

@@ -20,6 +20,22 @@ ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SYNTH_ODB := $(FLOW_BUILD)/orfs/results/asap7/pme_engine/lanes$(LANES)/1_synth.odb
 
+# stages depend on the content of their inputs, through stamps that are
+# rewritten only when a hash changes, so that a fresh checkout over an old
+# build folder rebuilds nothing that is unchanged
+HASH := $(FLOW_BUILD)/hash
+hash_inputs = $(sort $(wildcard rtl/*.sv)) constraints/func.sdc flow/config.mk
+hash_stamp = @mkdir -p $(HASH); sha256sum $(1) | cmp -s - $@ || sha256sum $(1) > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(HASH)/synth.sha: FORCE
+	$(call hash_stamp,$(hash_inputs))
+
+$(HASH)/%.sha: FORCE
+	$(call hash_stamp,flow/$*.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc)
+
 # own stages
 # $(call stage,script,log[,environment])
 stage = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/selftest; \
@@ -28,37 +44,36 @@ stage = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLO
 	/usr/bin/time -f "$(2): %e s, %M kB" openroad -no_init -exit -threads $(FLOW_CORES) $(1) 2>&1 \
 	| tee $(FLOW_BUILD)/logs/$(2).log
 
-.PHONY: synth floorplan pdn scan place flow-ci check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan pdn scan place stitch cts route finish gds bump-sources flow-ci check-floorplan check-floorplan-selftest
 
 synth: $(SYNTH_ODB)
 
-$(SYNTH_ODB): $(wildcard rtl/*.sv) constraints/func.sdc flow/config.mk
+$(SYNTH_ODB): $(HASH)/synth.sha
 	$(ORFS) synth
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 
-$(FLOW_BUILD)/floorplan.odb: $(SYNTH_ODB) flow/floorplan.tcl flow/settings.tcl
+$(FLOW_BUILD)/floorplan.odb: $(SYNTH_ODB) $(HASH)/floorplan.sha
 	$(call stage,flow/floorplan.tcl,floorplan)
 
 pdn: $(FLOW_BUILD)/pdn.odb
 
-$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl flow/settings.tcl
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb $(HASH)/pdn.sha
 	$(call stage,flow/pdn.tcl,pdn)
 
 scan: $(FLOW_BUILD)/scan.odb
 
-$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pdn.odb flow/scan_swap.tcl flow/settings.tcl
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/pdn.odb $(HASH)/scan_swap.sha
 	$(call stage,flow/scan_swap.tcl,scan_swap)
 
 place: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/reports/place_congestion.rpt
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan.odb flow/place.tcl flow/timing.tcl flow/corners.tcl \
-		flow/settings.tcl constraints/func.sdc
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/scan.odb $(HASH)/place.sha $(HASH)/timing.sha
 	$(call stage,flow/place.tcl,place)
 	$(call stage,flow/timing.tcl,timing_ss)
 	$(call stage,flow/timing.tcl,timing_ff,CORNERS=ff)
 
-$(FLOW_BUILD)/reports/place_congestion.rpt: $(FLOW_BUILD)/place.odb flow/congestion.tcl
+$(FLOW_BUILD)/reports/place_congestion.rpt: $(FLOW_BUILD)/place.odb $(HASH)/congestion.sha
 	$(call stage,flow/congestion.tcl,congestion)
 
 # checks
@@ -77,3 +92,63 @@ flow-ci: $(FLOW_BUILD)/place.odb
 	$(call stage,flow/checks.tcl,checks_shift,SDC_FILE=constraints/shift.sdc MODE=shift)
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --early $(FLOW_BUILD)/place.odb --out $(FLOW_BUILD)/signoff_early
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan check-floorplan-selftest
+
+# scan chains, clock tree, routing and finishing
+# these stages repair both corners
+TWO_CORNERS := CORNERS="ss ff"
+
+stitch: $(FLOW_BUILD)/stitch.odb
+
+$(FLOW_BUILD)/stitch.odb: $(FLOW_BUILD)/place.odb $(HASH)/scan_stitch.sha
+	$(call stage,flow/scan_stitch.tcl,scan_stitch)
+
+cts: $(FLOW_BUILD)/cts_repair.odb
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stitch.odb $(HASH)/cts.sha
+	$(call stage,flow/cts.tcl,cts,$(TWO_CORNERS))
+
+$(FLOW_BUILD)/cts_repair.odb: $(FLOW_BUILD)/cts.odb $(HASH)/cts_repair.sha
+	$(call stage,flow/cts_repair.tcl,cts_repair,$(TWO_CORNERS))
+
+route: $(FLOW_BUILD)/detail_route.odb
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts_repair.odb $(HASH)/global_route.sha
+	$(call stage,flow/global_route.tcl,global_route,$(TWO_CORNERS))
+
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb $(HASH)/detail_route.sha
+	$(call stage,flow/detail_route.tcl,detail_route)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(HASH)/eco.sha
+	$(call stage,flow/eco.tcl,eco,$(TWO_CORNERS))
+
+finish: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb $(HASH)/finish.sha
+	$(call stage,flow/finish.tcl,finish)
+
+# gds
+# the fakeram macros have no layout in the kit and stay empty cells, as
+# black boxes for the decks
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	$(PLATFORM)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(FLOW_BUILD)/final.gds
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pme_engine \
+	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
+
+$(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb $(HASH)/extract.sha
+	$(call stage,flow/extract.tcl,extract,EXTRACT_DB=detail_route)
+
+# feed points of signoff's drop analysis, at the bump sites that the grid
+# stage prints
+bump-sources: $(FLOW_BUILD)/pdn.odb
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/logs/pdn.log signoff/pme_engine.power.toml

@@ -64,4 +64,20 @@ set min_routing_layer M2
 set min_clock_routing_layer M4
 set max_routing_layer M7
 set routing_adjustment 0.25
+set detour_buffer BUFx4_ASAP7_75t_L
+set detour_clearance 3.0
 set supply_layers {M8 M9}
+
+# clock tree and repair
+set clock_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 5
+set balance_percentile 0.8
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_buffer_delay 18
+set sram_clock_lead 80
+set sram_clock_distance_weight 0.3
+
+# finishing
+# plain fillers only, since decap cells placed after routing can break
+# spacing to the wires
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,218 @@
+source [file dirname [info script]]/settings.tcl
+
+# clock tree, then setup and hold repair with the tree's real latencies
+read_db $::env(FLOW_BUILD)/stitch.odb
+source [file dirname [info script]]/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+
+# the platform's clock wire estimate is M2-like; the tree runs on M5 and up
+set_wire_rc -clock -layer M5
+
+# the SRAMs' clock pins leave the net while the tree is built, since the
+# builder would put them on a macro tree of their own with an arrival apart
+# from the registers'; they are hung on the register tree afterwards
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend srams $inst [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# dummy loads are left out: with two corners loaded the builder picks an
+# inverter of the fast corner's library and finds no master for it (CTS-0118)
+set clock_buffers [list {*}$clock_buffer_list]
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -obstruction_aware -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# latency balance
+# the builder hangs the clock gates on a tree of their own and builds each
+# gated subtree apart, so subtrees reach their registers up to 100 ps apart.
+# Each short subtree gets buffers ahead of its entry (the gate's clock pin,
+# or the root of the ungated register tree) until its registers' mean
+# arrival comes near the balance target.
+proc tree_sinks {net} {
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|CLKBUF)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks "[$inst getName]/CLK"
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set entries {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks]} {
+      lappend entries "[$inst getName]/CLK" $sinks
+    }
+  }
+}
+set register_root [$block findNet clk_regs]
+if {$register_root ne "NULL"} {
+  foreach iterm [$register_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [$iterm getInst]
+      lappend entries "[$root getName]/A" [tree_sinks $register_root]
+    }
+  }
+}
+
+estimate_parasitics -placement
+set groups {}
+foreach {entry sinks} $entries {
+  set clocks [get_property [get_pins [lindex $sinks 0]] clocks]
+  if {[get_name $clocks] eq "clk"} {
+    lappend groups $entry $sinks
+  }
+}
+set means {}
+foreach {entry sinks} $groups {
+  lappend means [mean_arrival $sinks]
+}
+set sorted [lsort -real $means]
+set target [lindex $sorted [expr {int($balance_percentile * ([llength $sorted] - 1))}]]
+puts [format "cts: %d clk subtrees, mean arrivals %.1f to %.1f ps, balance target %.1f ps" \
+  [llength $means] [lindex $sorted 0] [lindex $sorted end] $target]
+
+set added 0
+foreach pass {1 2} {
+  set index 0
+  foreach {entry sinks} $groups {
+    set short [expr {$target - [lindex $means $index]}]
+    set count [expr {int(floor($short / $balance_buffer_delay))}]
+    set load [get_pins $entry]
+    lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $balance_buffer -load_pins $load \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbalance_$added -net_name clkbalance_$added
+      incr added
+    }
+    incr index
+  }
+  estimate_parasitics -placement
+  set means {}
+  foreach {entry sinks} $groups {
+    lappend means [mean_arrival $sinks]
+  }
+  set sorted [lsort -real $means]
+  puts [format "cts: balance pass %d, %d buffers so far, subtree means %.1f to %.1f ps" \
+    $pass $added [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# each SRAM is hung on the ungated clk tree at the node whose arrival comes
+# nearest a set lead ahead of the registers' mean, weighed against distance.
+# The macros' inputs need about 50 ps of hold, and their read data starts
+# the longer paths, so an early clock serves both.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ungated_tree_nets {block port} {
+  set nets {}
+  set frontier [list [[$block findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $nets
+}
+
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match SDFH* [[[$pin instance] cell] name]] && [get_name [get_property $pin clocks]] eq "clk"} {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+}
+set mean [expr {$total / $count}]
+set target [expr {$mean - $sram_clock_lead}]
+puts [format "cts: clk registers' mean arrival %.1f ps, SRAM clock target %.1f ps" $mean $target]
+
+set candidates {}
+foreach net [ungated_tree_nets $block clk] {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  lappend candidates $net [get_property [get_pins $name] arrival_max_rise] [lrange [$driver getAvgXY] 1 2]
+}
+foreach {inst net_name} $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set best ""
+  set best_cost 1e18
+  foreach {net arrival location} $candidates {
+    lassign $location dx dy
+    set distance [expr {(abs($dx - $px) + abs($dy - $py)) / 1000.0}]
+    set cost [expr {abs($arrival - $target) + $sram_clock_distance_weight * $distance}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock node for [$inst getName]"
+  }
+  $pin connect $best
+  puts [format "cts: %s clock on %s, driver arrival %.1f ps, %.1f um away" [$inst getName] [$best getName] \
+    $best_arrival $best_distance]
+}
+
+estimate_parasitics -placement
+foreach {inst net_name} $srams {
+  puts [format "cts: %s clock pin arrival %.1f ps" [$inst getName] \
+    [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
+}
+
+report_clock_skew
+write_db $::env(FLOW_BUILD)/cts.odb

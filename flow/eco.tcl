@@ -1,0 +1,109 @@
+source [file dirname [info script]]/settings.tcl
+
+# timing eco on the routed database with extracted parasitics
+read_db $::env(FLOW_BUILD)/detail_route.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/detail_route.spef
+}
+
+# the scan enable stays free, as in the tree stage
+unset_case_analysis [get_ports scan_en]
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: nothing to repair"
+  write_db $::env(FLOW_BUILD)/eco.odb
+  exit
+}
+
+# what the repair may change
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_signature $net]
+  }
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 0 -max_passes 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved are rebuilt
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+global_connect
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+estimate_parasitics -global_routing
+puts [format "eco: after, estimated setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+write_db $::env(FLOW_BUILD)/eco.odb
