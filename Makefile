@@ -31,3 +31,26 @@ include scripts/scan.mk
 # the small layout picture of runs/, from the placed database
 picture: build/flow/place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$< PICTURE_PNG=runs/place.png openroad -no_init -exit flow/picture.tcl
+
+# full sign-off, outside CI: the flow to GDS with its eco, the hand-off
+# views, the signoff run in both modes and the project's own checks on the
+# laid-out netlist. Every step runs whatever the one before gave, and the
+# summary lists each result.
+SIGNOFF_OUT := $(BUILD)/signoff/pme_engine
+OWN_CHECKS := check-floorplan scan-sim scan-sim-selftest check-port-skew check-gating check-slvt \
+	check-reset-x check-power-ratio check-bank-duty check-selftest
+
+.PHONY: signoff
+signoff: gds views
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/pme_engine.log 2>&1 || status=1; \
+	echo "signoff: $$(tail -1 $(BUILD)/signoff/pme_engine.log)" > $(BUILD)/signoff/summary.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_BUILD)/final.odb PORT_SKEW_ODB=$(FLOW_BUILD)/final.odb \
+	      RESET_X_NETLIST=$(GATE_NETLIST) > $(BUILD)/signoff/$$check.log 2>&1; then \
+	    result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$check: $$result" >> $(BUILD)/signoff/summary.txt; \
+	done; \
+	cat $(BUILD)/signoff/summary.txt; \
+	exit $$status

@@ -340,6 +340,47 @@ start of the run does not dilute the power. For the drop, each enabled
 factor bank counts 1.6 mW, the moduli table 0.8 mW and a disabled macro
 0.05 mW.
 
+Scan
+----
+
+Every flop except the eight synchronizer flops and the four flops of the
+reset synchronizers is swapped for its scan twin (SDFHx1) after the
+floorplan, 15,401 in all. The kit's scan flops have no asynchronous reset,
+so the synchronizers stay plain and are in no chain. The chains are
+stitched after placement. Chains 0 to 7 hold the ``clk`` flops, 1,913 or
+1,914 each, and chain 8 the 93 ``reg_clk`` flops, so no chain crosses a
+clock domain. A chain takes the flops of one clock gate in turn, since the
+gated subtrees are clocked apart and a hop between them needs hold buffers,
+and within a gate it follows a serpentine walk over strips of eight rows.
+SDFHx1 has only an inverted output, so a bit leaves a chain of n flops
+inverted n times.
+
+Clock tree
+----------
+
+The clock enters at the south edge. The tree is the tool's, built around
+the keep-out as an obstruction with BUFx4, BUFx8 and BUFx12, and routed on
+M4 to M7. The builder hangs the clock gates on a tree of their own and
+builds each gated subtree apart, so the flow then adds buffers ahead of
+each short subtree until its registers' mean arrival comes near the 80th
+percentile of the subtrees' means. The SRAM clock pins are taken off the
+net while the tree is built and then hung on the ungated tree at a node 80
+ps ahead of the registers' mean arrival. The macros' inputs need about 50
+ps of hold, and their read data starts long paths, so the early clock
+serves both. The port registers are ungated or behind one gate for each
+interface, and their skew and the insertion delay are read after the tree.
+
+Routing
+-------
+
+Signals use M2 to M7 and clocks M4 to M7, while M8 and M9 carry only the
+grid. A net whose driver and sinks face each other across the keep-out gets
+a buffer at each of the two corners on the shorter side, so that the global
+router finds legal paths without long searches. Global routing is followed
+by setup and hold repair on its parasitics, detailed routing, and an ECO
+stage that repairs what remains with extracted parasitics. Plain filler
+cells fill the rows after routing.
+
 Targets
 -------
 

@@ -30,6 +30,11 @@ clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buff
   -sink_clustering_enable -balance_levels -obstruction_aware -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# clock nets across the keep-out, before the subtrees are balanced
+source [file dirname [info script]]/detour.tcl
+set detours [detour_keepout 1 $clock_detour_buffer $detour_clearance $detour_step clkdetour]
+puts "cts: $detours clock nets buffered round the keep-out"
+
 # latency balance
 # the builder hangs the clock gates on a tree of their own and builds each
 # gated subtree apart, so subtrees reach their registers up to 100 ps apart.
@@ -213,6 +218,71 @@ foreach {inst net_name} $srams {
   puts [format "cts: %s clock pin arrival %.1f ps" [$inst getName] \
     [get_property [get_pins [$inst getName]/clk] arrival_max_rise]]
 }
+
+# port registers
+# the port budgets count from the registers' mean arrival, so a register on
+# a port path that the tree clocks early is delayed by buffers ahead of its
+# clock pin until it comes near the mean of its clock
+set inputs [get_ports {in_* out_ready reg_req reg_write reg_addr* reg_wdata*}]
+set outputs [get_ports {in_ready out_valid out_last out_data* reg_ack reg_rdata* reg_irq}]
+set port_flops {}
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_flops [get_full_name [get_property $path endpoint]] 1
+}
+foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+  dict set port_flops [get_full_name [get_property $path startpoint]] 1
+}
+set means {}
+foreach clock {clk reg_clk} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDFH* [[[$pin instance] cell] name]] && [get_name [get_property $pin clocks]] eq $clock} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  dict set means $clock [expr {$total / $count}]
+}
+set delayed 0
+foreach name [dict keys $port_flops] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $name]]]/CLK]
+  } else {
+    set pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+  }
+  if {$pin eq "" || ![string match SDFH* [[[$pin instance] cell] name]]} {
+    continue
+  }
+  set clock [get_name [get_property $pin clocks]]
+  set early [expr {[dict get $means $clock] - [get_property $pin arrival_max_rise]}]
+  set count [expr {int(floor($early / $balance_buffer_delay))}]
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clkport_$delayed -net_name clkport_$delayed
+    incr delayed
+  }
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach name [dict keys $port_flops] {
+  set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
+  if {$cell eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$pin ne "" && [string match SDFH* [[$cell cell] name]]} {
+    set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means [get_name [get_property $pin clocks]]]}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+}
+puts [format "cts: %d port registers, %d buffers ahead of early ones, worst offset from the mean %.1f ps" \
+  [dict size $port_flops] $delayed $worst]
 
 report_clock_skew
 write_db $::env(FLOW_BUILD)/cts.odb

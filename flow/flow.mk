@@ -34,7 +34,7 @@ $(HASH)/synth.sha: FORCE
 	$(call hash_stamp,$(hash_inputs))
 
 $(HASH)/%.sha: FORCE
-	$(call hash_stamp,flow/$*.tcl flow/settings.tcl flow/corners.tcl constraints/func.sdc)
+	$(call hash_stamp,flow/$*.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl constraints/func.sdc)
 
 # own stages
 # $(call stage,script,log[,environment])

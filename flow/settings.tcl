@@ -66,6 +66,7 @@ set max_routing_layer M7
 set routing_adjustment 0.25
 set detour_buffer BUFx4_ASAP7_75t_L
 set detour_clearance 3.0
+set detour_step 1.5
 set supply_layers {M8 M9}
 
 # clock tree and repair
@@ -74,6 +75,7 @@ set hold_margin 5
 set balance_percentile 0.8
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_buffer_delay 18
+set clock_detour_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead 80
 set sram_clock_distance_weight 0.3
 

@@ -1,52 +1,82 @@
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks_gate
 CHECKS_PYTHON := PYTHONPYCACHEPREFIX=$(CHECKS_BUILD)/pycache python3
 CHECKS_LANES ?= 2
-CHECK_NETLIST ?= build/flow/orfs/results/asap7/pme_engine/lanes$(CHECKS_LANES)/1_2_yosys.v
 RESET_X_NETLIST ?=
 RESET_X_CYCLES ?= 2000
 
+# the laid-out design: a database of the flow, its netlist without fill, tap
+# and decap cells, and its parasitics (estimated from placement when empty)
+GATE_ODB ?= build/flow/final.odb
+GATE_SPEF ?=
+GATE_NETLIST := $(CHECKS_BUILD)/netlist/pme_engine.v
+GATE_SIM := $(CHECKS_BUILD)/sim
+GATE_ACTIVITY := $(CHECKS_BUILD)/activity
+CHECK_NETLIST ?= $(GATE_NETLIST)
+
 # activity of the sustained, idle and half-rate runs, each with the log that holds its window
-WORKLOAD_VCD ?=
-WORKLOAD_LOG ?=
-IDLE_VCD ?=
-IDLE_LOG ?=
-HALF_RATE_VCD ?=
-HALF_RATE_LOG ?=
+WORKLOAD_VCD ?= $(GATE_ACTIVITY)/workload.vcd
+WORKLOAD_LOG ?= $(GATE_ACTIVITY)/workload.log
+IDLE_VCD ?= $(GATE_ACTIVITY)/idle.vcd
+IDLE_LOG ?= $(GATE_ACTIVITY)/idle.log
+HALF_RATE_VCD ?= $(GATE_ACTIVITY)/half_rate.vcd
+HALF_RATE_LOG ?= $(GATE_ACTIVITY)/half_rate.log
 BANKS ?= 8
 
-# design for the power ratios: the routed database, or a netlist, with its parasitics
-POWER_ODB ?=
+# design for the power ratios: a database, or a netlist, with its parasitics
+POWER_ODB ?= $(GATE_ODB)
 POWER_NETLIST ?=
-POWER_SPEF ?=
-POWER_SCOPE ?=
+POWER_SPEF ?= $(GATE_SPEF)
+POWER_SCOPE ?= gate_top/bench/dut
+POWER_BREAKDOWN ?= $(if $(filter $(GATE_ODB),$(POWER_ODB)),$(GATE_NETLIST))
 
-.PHONY: check-reset-x check-gating check-slvt check-bank-duty check-power-ratio check-selftest checks-netlist checks-activity
+# port registers after the clock tree, at each corner
+PORT_SKEW_ODB ?= build/flow/cts_repair.odb
+PORT_SKEW_SPEF ?=
+PORT_SKEW_CORNERS ?= ss ff
+PORT_SKEW_PORTS ?= in_* out_* reg_*
+PORT_SKEW_LIMIT_PS ?= 30
 
-check-reset-x:
+# the gate-level runs come first when the checks read their dumps
+gate_activity_needed = $(if $(filter $(GATE_ACTIVITY)/%,$(1)),$(GATE_ACTIVITY)/done)
+
+.PHONY: check-reset-x check-gating check-slvt check-bank-duty check-power-ratio check-port-skew check-selftest \
+	checks-netlist checks-activity checks-gate-activity gate-netlist
+
+check-reset-x: $(RESET_X_NETLIST)
 	$(CHECKS_PYTHON) scripts/reset_xcheck/run.py --build $(CHECKS_BUILD)/reset_x --cycles $(RESET_X_CYCLES) \
 	  $(if $(RESET_X_NETLIST),--netlist $(RESET_X_NETLIST))
 
-check-gating:
+check-gating: $(CHECK_NETLIST)
 	$(CHECKS_PYTHON) scripts/clock_gating.py $(CHECK_NETLIST)
 
-check-slvt:
+check-slvt: $(CHECK_NETLIST)
 	$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECK_NETLIST)
 
-check-bank-duty:
+check-bank-duty: $(call gate_activity_needed,$(WORKLOAD_VCD) $(IDLE_VCD))
 	$(CHECKS_PYTHON) scripts/bank_duty.py --banks $(BANKS) \
 	  --workload "$(WORKLOAD_VCD)" --workload-log "$(WORKLOAD_LOG)" \
 	  --idle "$(IDLE_VCD)" --idle-log "$(IDLE_LOG)"
 
-check-power-ratio:
+check-power-ratio: $(call gate_activity_needed,$(WORKLOAD_VCD) $(IDLE_VCD) $(HALF_RATE_VCD)) $(POWER_BREAKDOWN)
 	$(CHECKS_PYTHON) scripts/power_ratio.py --build $(CHECKS_BUILD)/power \
 	  $(if $(POWER_ODB),--odb $(POWER_ODB),--netlist "$(POWER_NETLIST)") --spef "$(POWER_SPEF)" \
-	  --scope "$(POWER_SCOPE)" \
+	  --scope "$(POWER_SCOPE)" $(if $(POWER_BREAKDOWN),--breakdown $(POWER_BREAKDOWN)) \
 	  --workload "$(WORKLOAD_VCD)" --workload-log "$(WORKLOAD_LOG)" \
 	  --idle "$(IDLE_VCD)" --idle-log "$(IDLE_LOG)" \
 	  --half-rate "$(HALF_RATE_VCD)" --half-rate-log "$(HALF_RATE_LOG)"
 
+check-port-skew:
+	mkdir -p $(CHECKS_BUILD)/port_skew
+	failed=0; for corner in $(PORT_SKEW_CORNERS); do \
+	  FLOW_DIR=flow PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=constraints/func.sdc CORNERS=$$corner \
+	  PORT_SKEW_ODB=$(PORT_SKEW_ODB) PORT_SKEW_SPEF="$(PORT_SKEW_SPEF)" PORT_SKEW_PORTS="$(PORT_SKEW_PORTS)" \
+	  PORT_SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS) \
+	  openroad -no_init -exit -threads 4 scripts/port_skew.tcl > $(CHECKS_BUILD)/port_skew/$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(FIGURE|port_skew|  outside|Error|\[ERROR)|flops" $(CHECKS_BUILD)/port_skew/$$corner.log; \
+	done; exit $$failed
+
 check-selftest:
-	bash scripts/checks_selftest.sh $(CHECKS_BUILD)/selftest
+	bash scripts/checks_selftest.sh $(CHECKS_BUILD)/selftest $(PORT_SKEW_ODB)
 
 # test netlist for the checks while the flow has none. it is a plain LVT
 # mapping without scan, timing repair or buffering.
@@ -78,7 +108,7 @@ $(CHECKS_BUILD)/synth/pme_engine.v: $(wildcard rtl/*.sv)
 # the testbench's sustained, idle and half-rate runs on the RTL, traced by
 # verilator. the macro ports in the dump give the bank duty, but a flat
 # netlist matches almost none of its names, so power from it is no figure.
-CHECKS_ACTIVITY := $(CHECKS_BUILD)/activity
+CHECKS_ACTIVITY := $(CHECKS_BUILD)/rtl_activity
 
 checks-activity:
 	mkdir -p $(CHECKS_ACTIVITY)
@@ -93,3 +123,43 @@ checks-activity:
 	  $(CHECKS_ACTIVITY)/obj/trace_bench +test=$$run +period_ns=0.909 +dump=$(CHECKS_ACTIVITY)/$$run.vcd \
 	    > $(CHECKS_ACTIVITY)/$$run.log || exit 1; \
 	done
+
+# the flow's database as a netlist for simulation and the netlist checks. it is
+# written on every call and replaced only when it changed, so that the
+# simulation is rebuilt only for a new netlist.
+gate-netlist: $(GATE_NETLIST)
+
+$(GATE_NETLIST): FORCE
+	mkdir -p $(dir $@)
+	GATE_ODB=$(GATE_ODB) GATE_NETLIST=$@.new openroad -no_init -exit scripts/gate_activity/write_netlist.tcl \
+	  > $(dir $@)write.log 2>&1 || { tail -5 $(dir $@)write.log; exit 1; }
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# the testbench on the netlist, with cell models from the kit's Liberty that
+# are first compared with the kit's own models in Icarus
+$(GATE_SIM)/cells.v: $(GATE_NETLIST) scripts/gate_activity/cell_models.py scripts/gate_activity/liberty.py
+	mkdir -p $(GATE_SIM)
+	$(CHECKS_PYTHON) scripts/gate_activity/cell_models.py $(GATE_NETLIST) --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+GATE_SOURCES := scripts/gate_activity/gate_top.sv tb/pme_engine_tb.sv $(GATE_NETLIST) $(GATE_SIM)/cells.v \
+	tb/models/fakeram7_64x256.sv scripts/gate_activity/fakeram_256x64.sv
+
+$(GATE_SIM)/obj/gate_bench: $(GATE_SOURCES) scripts/gate_activity/check_models.py
+	$(CHECKS_PYTHON) scripts/gate_activity/check_models.py $(GATE_SIM)/cells.v --build $(GATE_SIM)/check_models
+	rm -rf $(GATE_SIM)/obj
+	/usr/bin/time -f "verilator: %e s, %M kB" verilator --binary --timing --trace --trace-underscore \
+	  -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module gate_top --Mdir $(GATE_SIM)/obj -o gate_bench \
+	  $(GATE_SOURCES) > $(GATE_SIM)/build.log 2>&1 || { tail -20 $(GATE_SIM)/build.log; exit 1; }
+	tail -1 $(GATE_SIM)/build.log
+
+# each run once to check it and find its window, then again to dump the window
+checks-gate-activity: $(GATE_ACTIVITY)/done
+
+$(GATE_ACTIVITY)/done: $(GATE_SIM)/obj/gate_bench $(wildcard tests/cases/workload.*) scripts/gate_activity/run.py
+	rm -f $@
+	$(CHECKS_PYTHON) scripts/gate_activity/run.py --bench $(GATE_SIM)/obj/gate_bench --build $(GATE_ACTIVITY)
+	touch $@

@@ -1,7 +1,8 @@
 #!/bin/bash
 set -u
 
-build=${1:-build/checks/selftest}
+build=${1:-build/checks_gate/selftest}
+skew_odb=${2:-build/flow/cts_repair.odb}
 cases=tests/cases/checks
 failures=0
 mkdir -p "$build"
@@ -67,6 +68,70 @@ expect power_idle_high 1 "idle power is 190" \
   "${power[@]}" --idle $cases/power_idle.vcd --idle-log $cases/power_idle.log
 expect power_missing 2 "cannot read $cases/missing.vcd" \
   "${power[@]}" --idle $cases/missing.vcd --idle-log $cases/power_idle.log
+
+# a dump that begins inside its window
+awk '/^#/ && substr($0, 2) + 0 >= 10000 { late = 1 } !header || late { print } /enddefinitions/ { header = 1 }' \
+  $cases/power_idle.vcd > "$build/power_idle_late.vcd"
+expect power_late 2 "after the window starts" \
+  "${power[@]}" --idle "$build/power_idle_late.vcd" --idle-log $cases/power_idle.log
+
+# cell models for the gate-level runs
+printf '%s\n' 'module top (a, y);' '  input a;' '  output y;' '  NOTACELLx1_ASAP7_75t_L u_cell (.A(a), .Y(y));' \
+  'endmodule' > "$build/models_unknown.v"
+expect models_unknown 2 "no Liberty cell for NOTACELLx1_ASAP7_75t_L" \
+  python3 scripts/gate_activity/cell_models.py "$build/models_unknown.v" --output "$build/models_unknown.sv"
+
+# the models against the kit's, then with an AND turned into an OR
+printf '%s\n' 'module top (a, b, clk, r, y, z, g);' '  input a, b, clk, r;' '  output y, z, g;' \
+  '  AND2x2_ASAP7_75t_L u_and (.A(a), .B(b), .Y(y));' \
+  '  SDFHx1_ASAP7_75t_SL u_flop (.CLK(clk), .D(a), .SE(b), .SI(y), .QN(z));' \
+  '  DFFASRHQNx1_ASAP7_75t_L u_reset (.CLK(clk), .D(a), .RESETN(r), .SETN(b), .QN());' \
+  '  ICGx1_ASAP7_75t_L u_gate (.CLK(clk), .ENA(a), .SE(b), .GCLK(g));' 'endmodule' > "$build/models_few.v"
+python3 scripts/gate_activity/cell_models.py "$build/models_few.v" --output "$build/models_few.sv" > /dev/null
+expect models_match 0 "check_models: PASS" \
+  python3 scripts/gate_activity/check_models.py "$build/models_few.sv" --build "$build/models_match"
+sed '/^module AND2x2_ASAP7_75t_L/,/^endmodule/ s/( A & B )/( A | B )/' "$build/models_few.sv" > "$build/models_altered.sv"
+expect models_altered 1 "mismatch AND2x2_ASAP7_75t_L" \
+  python3 scripts/gate_activity/check_models.py "$build/models_altered.sv" --build "$build/models_altered"
+
+# port skew after the clock tree
+skew() {
+  FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 SDC_FILE=constraints/func.sdc CORNERS=ss PORT_SKEW_SPEF= \
+    PORT_SKEW_PORTS="in_* out_* reg_*" PORT_SKEW_ODB=$1 PORT_SKEW_LIMIT_PS=$2 \
+    openroad -no_init -exit -threads 4 scripts/port_skew.tcl
+}
+expect skew_missing 2 "cannot run: no database $build/missing.odb" skew "$build/missing.odb" 30
+
+# a copy with the flop that captures in_valid moved onto the root buffer's
+# output, against a bar that the database itself meets
+expect skew_loose 0 "port_skew: PASS" skew "$skew_odb" 200
+cat > "$build/move_clock_pin.tcl" << 'END'
+read_db $::env(PORT_SKEW_ODB)
+set ::clock_tree_built 1
+source flow/corners.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach path [find_timing_paths -from [get_ports in_valid] -group_path_count 100 -endpoint_path_count 1] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    break
+  }
+}
+set block [ord::get_db_block]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set root [$iterm getInst]
+}
+set early [[$root findITerm Y] getNet]
+[$inst findITerm CLK] disconnect
+[$inst findITerm CLK] connect $early
+puts "moved [$inst getName] onto [$early getName]"
+write_db $::env(MOVED_ODB)
+END
+FLOW_DIR=flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7 SDC_FILE=constraints/func.sdc CORNERS=ss \
+  PORT_SKEW_ODB=$skew_odb MOVED_ODB=$build/moved.odb \
+  openroad -no_init -exit -threads 4 "$build/move_clock_pin.tcl" > "$build/move_clock_pin.log" 2>&1
+moved=$(sed -n 's/^moved \(\S*\) onto .*/\1/p' "$build/move_clock_pin.log")
+expect skew_moved 1 "outside: ${moved:-nothing}/CLK" skew "$build/moved.odb" 200
 
 if [ "$failures" -ne 0 ]; then
   echo "selftest: $failures cases did not end as expected"

@@ -1,16 +1,5 @@
 set platform $::env(PLATFORM_DIR)
 
-# typical corner, LVT and SLVT, and the two macros
-foreach flavor {LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_TT_nldm_*.lib*] {
-    if {![string match *FAKE* $lib]} {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-
 if {$::env(POWER_ODB) ne ""} {
   read_db $::env(POWER_ODB)
 } else {
@@ -22,11 +11,21 @@ if {$::env(POWER_ODB) ne ""} {
   read_verilog $::env(POWER_NETLIST)
   link_design $::env(POWER_TOP)
 }
-read_sdc $::env(POWER_SDC)
+
+# typical corner, with the flow's libraries and constraints
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/corners.tcl
+set_propagated_clock [all_clocks]
 if {$::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
+} elseif {$::env(POWER_ODB) ne ""} {
+  estimate_parasitics -placement
 }
 
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power
+
+if {$::env(POWER_INSTANCES) ne ""} {
+  report_power -instances [get_cells *] > $::env(POWER_INSTANCES)
+}

@@ -1,0 +1,78 @@
+# nets across the keep-out
+# a net whose driver and far sinks face each other across the keep-out has
+# no legal pattern route, and the global router takes dozens of slow
+# iterations to find the way round. Its far sinks get a buffer at each of
+# the two corners on the shorter side, so that every part has only legal L
+# shapes. The corners' offsets step through a band, to spread the wires.
+proc detour_keepout {clocks buffer clearance step prefix} {
+  set block [ord::get_db_block]
+  set keepout [[lindex [$block getBlockages] 0] getBBox]
+  set kx0 [$keepout xMin]
+  set kx1 [$keepout xMax]
+  set ky0 [$keepout yMin]
+  set ky1 [$keepout yMax]
+  set detours 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || ([$net getSigType] eq "CLOCK") != $clocks} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set across_x [expr {$dy > $ky0 && $dy < $ky1 && ($dx < $kx0 || $dx > $kx1)}]
+    set across_y [expr {$dx > $kx0 && $dx < $kx1 && ($dy < $ky0 || $dy > $ky1)}]
+    if {!$across_x && !$across_y} {
+      continue
+    }
+    set far {}
+    set total 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$across_x && $y > $ky0 && $y < $ky1 && (($dx < $kx0 && $x > $kx1) || ($dx > $kx1 && $x < $kx0))} {
+        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + $y}]
+      } elseif {$across_y && $x > $kx0 && $x < $kx1 && (($dy < $ky0 && $y > $ky1) || ($dy > $ky1 && $y < $ky0))} {
+        lappend far [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + $x}]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set middle [expr {($total / [llength $far] + ($across_x ? $dy : $dx)) / 2}]
+    set offset [expr {round(($clearance + ($detours % 8) * $step) * 1000)}]
+    if {$across_x} {
+      set near_x [expr {$dx < $kx0 ? $kx0 - $offset : $kx1 + $offset}]
+      set far_x [expr {$dx < $kx0 ? $kx1 + $offset : $kx0 - $offset}]
+      set side_y [expr {$middle < ($ky0 + $ky1) / 2 ? $ky0 - $offset : $ky1 + $offset}]
+      lassign [list $near_x $side_y $far_x $side_y] nx ny fx fy
+    } else {
+      set near_y [expr {$dy < $ky0 ? $ky0 - $offset : $ky1 + $offset}]
+      set far_y [expr {$dy < $ky0 ? $ky1 + $offset : $ky0 - $offset}]
+      set side_x [expr {$middle < ($kx0 + $kx1) / 2 ? $kx0 - $offset : $kx1 + $offset}]
+      lassign [list $side_x $near_y $side_x $far_y] nx ny fx fy
+    }
+
+    # the far corner's buffer first, then the near one ahead of it
+    insert_buffer -buffer_cell $buffer -load_pins $far \
+      -location [list [expr {$fx / 1000.0}] [expr {$fy / 1000.0}]] \
+      -buffer_name ${prefix}_${detours}_far -net_name ${prefix}_${detours}_far
+    set far_net [get_nets -of_objects [lindex $far 0]]
+    set far_buffer [get_cells -of_objects [get_pins -of_objects $far_net -filter "direction == output"]]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins -of_objects $far_buffer -filter "direction == input"] \
+      -location [list [expr {$nx / 1000.0}] [expr {$ny / 1000.0}]] \
+      -buffer_name ${prefix}_${detours}_near -net_name ${prefix}_${detours}_near
+    incr detours
+  }
+  return $detours
+}
