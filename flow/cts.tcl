@@ -257,7 +257,7 @@ foreach name [dict keys $port_flops] {
   }
   set clock [get_name [get_property $pin clocks]]
   set early [expr {[dict get $means $clock] - [get_property $pin arrival_max_rise]}]
-  set count [expr {int(floor($early / $balance_buffer_delay))}]
+  set count [expr {int(round($early / $balance_buffer_delay))}]
   lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
   for {set step 0} {$step < $count} {incr step} {
     insert_buffer -buffer_cell $balance_buffer -load_pins $pin \

@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow or of a sign-off check that decided
-something. Timing is at SS with 5% OCV and the locked uncertainty, on the
-placed database with estimated parasitics; hold is the worst at FF. No run
-has reached the clock tree, so hold and DRC figures are not meaningful yet
-and DRC was not run. Overflow is that of a global route on the placed
-database. Area is the die.
+something. Timing is at SS with 5% OCV and the locked uncertainty, with
+estimated parasitics of placement; hold is the worst at FF before the clock
+tree and the worst of SS and FF after it (both loaded in one session). DRC
+was not run: no run has reached detailed routing. Overflow is that of a
+global route on the placed database. Area is the die. The clock-tree runs
+cts-a to cts-d are in the record cts-r1, with their own table.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,16 @@ database. Area is the die.
      - not run
      - 50,583
      - place-r3
+   * - cts-e
+     - b33e6fd with the rounding change of its record
+     - stitching, clock tree and its repair, placement parasitics
+     - −27.5
+     - −0.160
+     - −4.8
+     - 
+     - not run
+     - 50,583
+     - cts-r2
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
