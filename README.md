@@ -29,17 +29,21 @@ every figure that rests on their timing is an estimate.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup at SS, placed | WNS no worse than −45 ps | WNS −1.8 ps, TNS −4 ps | ci-r2 |
-| Setup and hold after routing, both modes | sign-off PASS | not run | |
+| Setup and hold after the clock tree, placement parasitics | — | setup WNS −27.5 ps, TNS −0.160 ns; hold WNS −4.8 ps, 4,118 hold buffers | cts-e, 9cf8f58 |
+| Port skew after the clock tree (own script) | 30 ps from the clock's mean | `clk` +30.2 ps at SS (5 late `point_re` flops, missed), 23.7 ps at FF; `reg_clk` −5.4 ps | cts-e, 9cf8f58 |
+| Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 444.7 to 600.1 ps, mean 496.9 / 128.1 to 136.3 ps | cts-e, 9cf8f58 |
+| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 on the clock-tree netlist; a crossed pair fails chains 2 and 6 | d8b8352 (database not kept) |
+| Setup and hold after routing, both modes | sign-off PASS | not run: routing has not completed | |
 | Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
 | Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat | bench, 6e24448 |
 | Cells | about 52,000 | 127,408 (missed, see runs/synth-lanes.rst) | ci-r1 synthesis, 4419e4a |
 | Utilization, cells and macros over the core less the keep-out | 54% | 53.0% (die 266.1 x 190.1 um) | ci-r1 floorplan |
 | Placed utilization by region (west, below, east of and above the keep-out) | west not much above the die | die 45.9%, west 45.7%, below 50.5%, east 43.3%, above 44.9% | ci-r2 |
-| Clock-gated flops | at least 92% | 97.35% | ci-r2 placed netlist |
-| SLVT cells | at most 35% | 4.1% | ci-r2 placed netlist |
-| Bank enable, full load / idle | at most 30% / none | 24.1% for every bank / none in 6,000 idle cycles | RTL activity of the bench runs, 95a202a |
-| Idle and half-rate power over full load | at most 15% and 60% | not measured on a routed netlist | |
+| Clock-gated flops | at least 92% | 97.35% | ci-r2 placed netlist; 97.35% again on the b33e6fd clock-tree netlist |
+| SLVT cells | at most 35% | 4.1% | ci-r2 placed netlist; 6.36% on the b33e6fd clock-tree netlist |
+| Bank enable, full load / idle | at most 30% / none | 24.1% for every bank / none in 6,000 idle cycles | RTL activity of the bench runs, 95a202a; 24.14% / none from gate-level activity of the b33e6fd clock-tree netlist |
+| Idle and half-rate power over full load | at most 15% and 60% | 6.44% and 62.08% (missed), full load 68.3 mW at TT; clock-tree netlist, placement parasitics, not routed | b33e6fd (database not kept) |
 | Static IR drop at back-to-back sweeps | 2.4% | not run | |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges (the RTL does not compile in Icarus, see below) | ci-r1 synthesized netlist |
 | Line and branch coverage | 90% | 98.3% and 96.9% | mutants, 6e24448 |
@@ -48,9 +52,16 @@ every figure that rests on their timing is an estimate.
 
 The four-state reset check runs on the synthesized netlist, because Icarus
 cannot compile two constructs of `rtl/fp_exp.sv` (a part-select of a function
-result and an unpacked-array default). The design is not signed off. It has been taken through placement only.
-Clock tree, routing, GDS and the full sign-off run in both modes are still
-to do, and every open item stands in `signoff/pending` or `tb/pending`.
+result and an unpacked-array default). The design is not signed off. It has been taken through scan stitching,
+the clock tree and its repair (run cts-e, on the machine's rebuild of commit
+b33e6fd with the change of 9cf8f58). Global and detailed routing, the ECO,
+fill, GDS, the hand-off views and the full sign-off run in both modes have
+scripts (`flow/`, `make signoff`) but have not completed on any database,
+so there is no routed figure, DRC or SIGNOFF result. Runs marked "database
+not kept" were made on a machine that was replaced before their databases
+could be rebuilt. RTL freeze is not declared: the half-rate power miss calls
+for a change in the lane. Every open item stands in `signoff/pending` or
+`tb/pending`.
 
 ## Test
 
@@ -66,7 +77,17 @@ Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth` (`LANES=1` for the sizing run), `make floorplan`, `make place`,
 `make check-floorplan`, `make check-selftest` (each own check against a bad
 input), and the own checks `check-gating`, `check-slvt`, `check-reset-x`,
-`check-bank-duty` and `check-power-ratio`.
+`check-bank-duty`, `check-power-ratio` and `check-port-skew`.
+
+Layout and sign-off, outside CI: `make stitch`, `make cts` (tree and its
+repair), `make route` (global and detailed), `make finish` (ECO, fill),
+`make gds`, `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC),
+`make scan-sim` and `make scan-sim-selftest`, and `make signoff`, which
+rebuilds everything to GDS, runs `signoff run` in both modes and the own
+checks, and writes `build/signoff/summary.txt`. From a clean checkout it
+is not yet known to finish in one working session: in run cts-e on 8
+threads placement took 20 minutes and the tree with its repair 12, while
+global and detailed routing have not been timed to completion.
 
 ## Tools
 
