@@ -112,6 +112,16 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - not run
      - 50,583
      - cts-r2
+   * - grt-e
+     - 9cf8f58
+     - global route of cts-e, before its repair
+     - −600.6
+     - 
+     - −519.1
+     - 0
+     - not run
+     - 50,583
+     - route-r1
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and

@@ -33,6 +33,7 @@ every figure that rests on their timing is an estimate.
 | Port skew after the clock tree (own script) | 30 ps from the clock's mean | `clk` +30.2 ps at SS (5 late `point_re` flops, missed), 23.7 ps at FF; `reg_clk` −5.4 ps | cts-e, 9cf8f58 |
 | Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 444.7 to 600.1 ps, mean 496.9 / 128.1 to 136.3 ps | cts-e, 9cf8f58 |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 on the clock-tree netlist; a crossed pair fails chains 2 and 6 | d8b8352 (database not kept) |
+| Global route overflow | none | 0 in 38 extra iterations, 27.9 minutes; worst slack with its parasitics −600.6 ps setup, −519.1 ps hold before repair (cause open) | grt-e, 9cf8f58 |
 | Setup and hold after routing, both modes | sign-off PASS | not run: routing has not completed | |
 | Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
