@@ -97,6 +97,7 @@ module pme_lane #(
   logic [19:0] wave_stage12;
 
   logic scale_issue;
+  logic scale_pad;
   logic scale_dirty;
   logic [5:0] mul_in_valid;
   logic [5:0][31:0] mul_a;
@@ -301,10 +302,14 @@ module pme_lane #(
   assign stream_mul_b[0] = point_re;
   assign stream_mul_a[1] = point_im;
   assign stream_mul_b[1] = point_im;
-  assign stream_mul_a[2] = factor_stage3 & {32{stage_valid[3]}};
-  assign stream_mul_b[2] = re_stage3 & {32{stage_valid[3]}};
-  assign stream_mul_a[3] = factor_stage3 & {32{stage_valid[3]}};
-  assign stream_mul_b[3] = im_stage3 & {32{stage_valid[3]}};
+  // Only the zero push clears the operands. Between beats they keep the
+  // held stage-3 words, so the multipliers' first stage, which works from
+  // the operands before its register, does not toggle at half rate.
+  assign scale_pad = scale_issue & ~stage_valid[3];
+  assign stream_mul_a[2] = factor_stage3 & {32{~scale_pad}};
+  assign stream_mul_b[2] = re_stage3 & {32{~scale_pad}};
+  assign stream_mul_a[3] = factor_stage3 & {32{~scale_pad}};
+  assign stream_mul_b[3] = im_stage3 & {32{~scale_pad}};
   assign stream_mul_a[4] = factor_stage6;
   assign stream_mul_b[4] = add_y;
   assign stream_mul_a[5] = coefficient_stage9;
