@@ -23,9 +23,18 @@ global_connect
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(FLOW_BUILD)/reports/global_route_congestion.rpt
+write_db $::env(FLOW_BUILD)/global_route_unrepaired.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# the worst paths with their clock arrivals, and the skew, before repair
+set report $::env(FLOW_BUILD)/reports/global_route_paths.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 -group_path_count 5 > $report
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 -group_path_count 5 >> $report
+report_clock_skew >> $report
 
 repair_design
 global_route -start_incremental

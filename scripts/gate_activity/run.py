@@ -23,6 +23,30 @@ def simulate(bench, arguments, log, timeout):
     return result.returncode, open(log).read()
 
 
+# OpenSTA's read_vcd stops on a real value (the bench's time variables), so
+# real variables leave the dump; it holds the netlist's wires only otherwise
+def drop_real_variables(dump):
+    kept = dump + ".part"
+    real = set()
+    with open(dump) as source, open(kept, "w") as out:
+        header = True
+        for line in source:
+            if header:
+                fields = line.split()
+                if len(fields) >= 5 and fields[0] == "$var" and fields[1] == "real":
+                    real.add(fields[3])
+                    continue
+                if line.startswith("$enddefinitions"):
+                    header = False
+            elif line[:1] in ("r", "R") and line.split()[-1] in real:
+                continue
+            out.write(line)
+    if header:
+        raise ActivityError(f"{dump} has no end of definitions")
+    os.replace(kept, dump)
+    return len(real)
+
+
 # a plain run checks the bench and gives the window, a second run dumps it
 def activity(bench, build, run, start, end, margin, timeout):
     began = time.time()
@@ -43,6 +67,7 @@ def activity(bench, build, run, start, end, margin, timeout):
     # the bench can end before the window's margin does
     if code != 0 or not re.search(r"^(dump from |BENCH PASS$)", text, re.M) or re.search(r"^error at", text, re.M):
         raise ActivityError(f"the dump of the {run} run did not end as planned, see {dump_log}")
+    drop_real_variables(dump)
     size = os.path.getsize(dump) / 1e9
     return (f"{run}: bench PASS in {checked:.0f} s, window {window[0]:.3f} to {window[1]:.3f} ns, "
             f"dump {first:.3f} to {last:.3f} ns in {time.time() - began - checked:.0f} s, {size:.2f} GB")
