@@ -303,15 +303,16 @@ east edge. The scaled outputs travel east below the keep-out, with a
 register at each end.
 
 The outline follows from the synthesis with scan flops, and the flow
-computes it from the netlist's area. For the netlist of commit 4419e4a the
-standard cells take 16,706 um2 (1,123 um2 of it the scan swap) and the nine
-macros 7,174 um2, so the core less the keep-out needs 44,220 um2 at 54%.
-With the keep-out a tenth of the die, the row and track grid (heights in
-steps of 2.16 um, widths of 0.432 um) and a core margin of 0.54 um, this
-gives a die of 266.1 x 190.1 um (50,583 um2) at 53.0%, and a keep-out of
-79.5 x 63.7 um from (151.7, 85.6) um. The cell count is over twice the
-estimate of 52,000 (runs record), so the die is larger than the 200 x 143 um
-first planned. The floorplan check reads the utilization of each region
+computes it from the netlist's area. The RTL is frozen at commit b5c527d.
+For its netlist the standard cells take 16,715 um2 (1,123 um2 of it the
+scan swap; 127,574 cells before scan) and the nine macros 7,174 um2, so
+the core less the keep-out needs 44,239 um2 at 54%. With the keep-out a
+tenth of the die, the row and track grid (heights in steps of 2.16 um,
+widths of 0.432 um) and a core margin of 0.54 um, this gives the frozen
+outline: a die of 266.112 x 190.080 um (50,583 um2) at 53.1%, and a
+keep-out of 79.5 x 63.7 um from (151.7, 85.6) um. The cell count is over
+twice the estimate of 52,000 (runs record), so the die is larger than the
+200 x 143 um first planned. The floorplan check reads the utilization of each region
 (west of the keep-out, below it, east of it, above it), not only of the
 die.
 

@@ -98,8 +98,8 @@ puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 global_connect
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route \
+  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
