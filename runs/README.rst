@@ -122,6 +122,36 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - not run
      - 50,583
      - route-r1
+   * - cts-f
+     - cb16cd0 (RTL frozen at b5c527d), rebuilt from synthesis
+     - stitching, clock tree and its repair, placement parasitics
+     - −16.9
+     - −0.083
+     - −0.5
+     - 
+     - not run
+     - 50,583
+     - route-r2
+   * - grt-f
+     - cb16cd0
+     - global route of cts-f, before any repair
+     - −317.5
+     - 
+     - −99.0
+     - 0
+     - not run
+     - 50,583
+     - route-r2
+   * - grt-g
+     - cb16cd0 (scratch script)
+     - global route of cts-f with congestion allowed, for its report
+     - −247.5
+     - 
+     - −49.6
+     - 186
+     - not run
+     - 50,583
+     - route-r2
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and

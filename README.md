@@ -29,40 +29,42 @@ every figure that rests on their timing is an estimate.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Setup at SS, placed | WNS no worse than −45 ps | WNS −1.8 ps, TNS −4 ps | ci-r2 |
-| Setup and hold after the clock tree, placement parasitics | — | setup WNS −27.5 ps, TNS −0.160 ns; hold WNS −4.8 ps, 4,118 hold buffers | cts-e, 9cf8f58 |
-| Port skew after the clock tree (own script) | 30 ps from the clock's mean | `clk` +30.2 ps at SS (5 late `point_re` flops, missed), 23.7 ps at FF; `reg_clk` −5.4 ps | cts-e, 9cf8f58 |
-| Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 444.7 to 600.1 ps, mean 496.9 / 128.1 to 136.3 ps | cts-e, 9cf8f58 |
+| Setup and hold after the clock tree, placement parasitics | — | setup WNS −16.9 ps, TNS −0.083 ns; hold WNS −0.5 ps, 2,619 hold buffers | cts-f, cb16cd0 (RTL b5c527d) |
+| Port skew after the clock tree (own script) | 30 ps from the clock's mean | `clk` +34.2 ps at SS (14 late `u_out_buffer` flops, missed), 29.7 ps at FF; `reg_clk` −6.3 ps | cts-f, cb16cd0 |
+| Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 386.8 to 570.0 ps, mean 465.0 / 130.9 to 141.0 ps | cts-f, cb16cd0 |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 on the clock-tree netlist; a crossed pair fails chains 2 and 6 | d8b8352 (database not kept) |
-| Global route overflow | none | 0 in 38 extra iterations, 27.9 minutes; worst slack with its parasitics −600.6 ps setup, −519.1 ps hold before repair (cause open) | grt-e, 9cf8f58 |
+| Global route overflow | none | 0, after 76 minutes of iterations (one net routed through the keep-out, see runs/route-r2.rst); worst slack with its parasitics −317.5 ps setup, −99.0 ps hold, no repair | grt-f, cb16cd0 |
 | Setup and hold after routing, both modes | sign-off PASS | not run: routing has not completed | |
 | Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
 | Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat | bench, 6e24448 |
-| Cells | about 52,000 | 127,408 (missed, see runs/synth-lanes.rst) | ci-r1 synthesis, 4419e4a |
-| Utilization, cells and macros over the core less the keep-out | 54% | 53.0% (die 266.1 x 190.1 um) | ci-r1 floorplan |
+| Cells | about 52,000 | 127,574 before scan (missed, see runs/synth-lanes.rst) | cts-f synthesis, b5c527d |
+| Utilization, cells and macros over the core less the keep-out | 54% | 53.1% (die 266.112 x 190.080 um, the frozen outline) | cts-f floorplan, b5c527d |
 | Placed utilization by region (west, below, east of and above the keep-out) | west not much above the die | die 45.9%, west 45.7%, below 50.5%, east 43.3%, above 44.9% | ci-r2 |
 | Clock-gated flops | at least 92% | 97.35% | ci-r2 placed netlist; 97.35% again on the b33e6fd clock-tree netlist |
 | SLVT cells | at most 35% | 4.1% | ci-r2 placed netlist; 6.36% on the b33e6fd clock-tree netlist |
-| Bank enable, full load / idle | at most 30% / none | 24.1% for every bank / none in 6,000 idle cycles | RTL activity of the bench runs, 95a202a; 24.14% / none from gate-level activity of the b33e6fd clock-tree netlist |
-| Idle and half-rate power over full load | at most 15% and 60% | 6.44% and 62.08% (missed), full load 68.3 mW at TT; clock-tree netlist, placement parasitics, not routed | b33e6fd (database not kept) |
+| Bank enable, full load / idle | at most 30% / none | 24.14% for every bank / none in 6,000 idle cycles | gate-level activity of the clock-tree netlist, cts-f (b5c527d) |
+| Idle and half-rate power over full load | at most 15% and 60% | 6.06% and 57.61% of 67.7 mW at TT; clock-tree netlist, placement parasitics, not yet routed (62.08% before the lane change) | cts-f, b5c527d |
 | Static IR drop at back-to-back sweeps | 2.4% | not run | |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges (the RTL does not compile in Icarus, see below) | ci-r1 synthesized netlist |
-| Line and branch coverage | 90% | 98.3% and 96.9% | mutants, 6e24448 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 (open) / 15 of 20 | mutants, 6e24448 |
+| Line and branch coverage | 90% | 98.32% and 96.88% | coverage and mutants, b5c527d |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 (open) / 15 of 20 | coverage and mutants, b5c527d |
 | `signoff --early` on the placed database | PARTIAL with no failure | PARTIAL, lock, placement, constrained, exceptions and sdc pass | ci-r2 |
 
 The four-state reset check runs on the synthesized netlist, because Icarus
 cannot compile two constructs of `rtl/fp_exp.sv` (a part-select of a function
-result and an unpacked-array default). The design is not signed off. It has been taken through scan stitching,
-the clock tree and its repair (run cts-e, on the machine's rebuild of commit
-b33e6fd with the change of 9cf8f58). Global and detailed routing, the ECO,
-fill, GDS, the hand-off views and the full sign-off run in both modes have
-scripts (`flow/`, `make signoff`) but have not completed on any database,
-so there is no routed figure, DRC or SIGNOFF result. Runs marked "database
-not kept" were made on a machine that was replaced before their databases
-could be rebuilt. RTL freeze is not declared: the half-rate power miss calls
-for a change in the lane. Every open item stands in `signoff/pending` or
-`tb/pending`.
+result and an unpacked-array default). The design is not signed off. The RTL is frozen at commit b5c527d (the
+outline is in the plan's floorplan section); from there on an RTL change
+needs a reason from a report, a review or a failing test. The layout has been rebuilt
+from synthesis through scan stitching, the clock tree and its repair (run
+cts-f) and global routing (run grt-f); the global route's slack collapse
+and its long iteration are diagnosed in runs/route-r2.rst (a net routed
+through the keep-out, crowding at the keep-out's corners that detours
+clock nets, and leaf clock buffers placed across the SRAM field). Timing
+repair moved from global route to the ECO stage with extracted parasitics.
+Runs marked "database not kept" were made on a machine that was replaced
+before their databases could be rebuilt. Every open item stands in
+`signoff/pending` or `tb/pending`.
 
 ## Test
 
