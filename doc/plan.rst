@@ -377,10 +377,13 @@ Routing
 Signals use M2 to M7 and clocks M4 to M7, while M8 and M9 carry only the
 grid. A net whose driver and sinks face each other across the keep-out gets
 a buffer at each of the two corners on the shorter side, so that the global
-router finds legal paths without long searches. Global routing is followed
-by setup and hold repair on its parasitics, detailed routing, and an ECO
-stage that repairs what remains with extracted parasitics. Plain filler
-cells fill the rows after routing.
+router finds legal paths without long searches. A net with sinks beside
+two opposite sides, whose driver faces neither, is not covered yet, and
+the router then spends over an hour on it (runs record route-r2). Global
+routing is followed by detailed routing and an ECO stage that repairs setup
+and hold with extracted parasitics; repair on global-route parasitics was
+dropped, since it routes every change again and did not finish its hold
+pass. Plain filler cells fill the rows after routing.
 
 Targets
 -------
