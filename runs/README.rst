@@ -5,7 +5,7 @@ Each row is one run of the flow or of a sign-off check that decided
 something. Timing is at SS with 5% OCV and the locked uncertainty, with
 estimated parasitics of placement; hold is the worst at FF before the clock
 tree and the worst of SS and FF after it (both loaded in one session). DRC
-was not run: no run has reached detailed routing. Overflow is that of a
+is the detailed router's own count; no run has reached the decks yet. Overflow is that of a
 global route on the placed database. Area is the die. The clock-tree runs
 cts-a to cts-d are in the record cts-r1, with their own table.
 
@@ -150,6 +150,16 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - −49.6
      - 186
      - not run
+     - 50,583
+     - route-r2
+   * - drt-f
+     - e30709c
+     - detailed route of grt-f, 24 iterations at most (in progress)
+     - 
+     - 
+     - 
+     - 
+     - 72 router violations after 11 iterations
      - 50,583
      - route-r2
 

@@ -121,10 +121,41 @@ detour buffers over 16 slots in place of 8. Its global route was still
 iterating at 36 extra iterations after about 25 minutes and was stopped to
 give detailed routing the memory (33 GB); it decided nothing.
 
+Detailed route of grt-f (run drt-f, in progress)
+------------------------------------------------
+
+``make gds FLOW_CORES=10`` on commit e30709c took the global route of run
+grt-f into ``flow/detail_route.tcl`` (24 iterations at most). Pin access
+took 6.6 minutes, the first three passes over the whole design about 35
+minutes each, and the router's memory peaked at 43.9 GB of the machine's
+48. Violations after each iteration, from its log::
+
+   0th optimization iteration   53102
+   1st optimization iteration   11297
+   2nd optimization iteration    8946
+   3rd optimization iteration     710
+   4th optimization iteration     199
+   5th optimization iteration     113
+   6th optimization iteration     113
+   7th optimization iteration      97
+   8th guides tiles iteration      93
+   9th guides tiles iteration      93
+   10th guides tiles iteration     72
+   11th guides tiles iteration     72
+
+From the 12th iteration on (stubborn tiles) each takes about six minutes;
+the run was still going when this record was written (22:10 UTC, about
+three hours after it started), so no routed database, extraction, ECO,
+GDS or sign-off run exists yet from it. The memory leaves no room for a
+second layout run beside it.
+
 What follows
 ------------
 
 Causes found, not yet fixed: the side-to-side nets through the keep-out;
 the crowding at the keep-out's corners, which detours clock nets; leaf
 clock buffers placed across the SRAM field from their sinks; and the
-port-register drift in the tree's repair.
+port-register drift in the tree's repair. Detailed routing of this design
+takes three hours or more on 10 threads, so the remaining stages (ECO with
+extracted parasitics, fill, GDS, views, sign-off in both modes) need a
+session of their own.

@@ -34,7 +34,7 @@ every figure that rests on their timing is an estimate.
 | Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 386.8 to 570.0 ps, mean 465.0 / 130.9 to 141.0 ps | cts-f, cb16cd0 |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 on the clock-tree netlist; a crossed pair fails chains 2 and 6 | d8b8352 (database not kept) |
 | Global route overflow | none | 0, after 76 minutes of iterations (one net routed through the keep-out, see runs/route-r2.rst); worst slack with its parasitics −317.5 ps setup, −99.0 ps hold, no repair | grt-f, cb16cd0 |
-| Setup and hold after routing, both modes | sign-off PASS | not run: routing has not completed | |
+| Setup and hold after routing, both modes | sign-off PASS | not run: detailed routing of grt-f was at 72 router violations after 11 of its 24 iterations (three hours on 10 threads) when this was written | drt-f, e30709c |
 | Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
 | Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat | bench, 6e24448 |
@@ -57,7 +57,8 @@ result and an unpacked-array default). The design is not signed off. The RTL is 
 outline is in the plan's floorplan section); from there on an RTL change
 needs a reason from a report, a review or a failing test. The layout has been rebuilt
 from synthesis through scan stitching, the clock tree and its repair (run
-cts-f) and global routing (run grt-f); the global route's slack collapse
+cts-f) and global routing (run grt-f), and its detailed routing (run drt-f)
+was under way when this was written; the global route's slack collapse
 and its long iteration are diagnosed in runs/route-r2.rst (a net routed
 through the keep-out, crowding at the keep-out's corners that detours
 clock nets, and leaf clock buffers placed across the SRAM field). Timing
@@ -87,10 +88,12 @@ repair), `make route` (global and detailed), `make finish` (ECO, fill),
 `make gds`, `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC),
 `make scan-sim` and `make scan-sim-selftest`, and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run` in both modes and the own
-checks, and writes `build/signoff/summary.txt`. From a clean checkout it
-is not yet known to finish in one working session: in run cts-e on 8
-threads placement took 20 minutes and the tree with its repair 12, while
-global and detailed routing have not been timed to completion.
+checks, and writes `build/signoff/summary.txt`. It does not finish
+in one working session: in runs cts-f, grt-f and drt-f synthesis to the
+repaired clock tree took 37 minutes on 8 threads, global routing 76
+minutes and detailed routing over three hours on 10 threads (with 44 GB
+of memory at its peak), and the ECO, extraction, GDS and the sign-off run
+come on top.
 
 ## Tools
 
