@@ -378,8 +378,10 @@ Signals use M2 to M7 and clocks M4 to M7, while M8 and M9 carry only the
 grid. A net whose driver and sinks face each other across the keep-out gets
 a buffer at each of the two corners on the shorter side, so that the global
 router finds legal paths without long searches. A net with sinks beside
-two opposite sides, whose driver faces neither, is not covered yet, and
-the router then spends over an hour on it (runs record route-r2). Global
+two opposite sides, whose driver faces neither, gets a buffer for each
+group of sinks outside the corner of its side nearer the driver, since
+without it the router ran such a net through the keep-out and spent over
+an hour on it (runs record route-r2). Global
 routing is followed by detailed routing and an ECO stage that repairs setup
 and hold with extracted parasitics; repair on global-route parasitics was
 dropped, since it routes every change again and did not finish its hold

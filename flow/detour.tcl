@@ -76,3 +76,73 @@ proc detour_keepout {clocks buffer clearance step prefix} {
   }
   return $detours
 }
+
+# nets with sinks beside two opposite sides of the keep-out
+# where the driver lies beside neither side, the router's tree can still
+# join the two groups of sinks straight through the keep-out. Each group gets
+# a buffer outside the corner of its side that is nearer the driver.
+proc keepout_band {x y kx0 ky0 kx1 ky1} {
+  if {$y > $ky0 && $y < $ky1} {
+    if {$x < $kx0} {
+      return W
+    }
+    if {$x > $kx1} {
+      return E
+    }
+  }
+  if {$x > $kx0 && $x < $kx1} {
+    if {$y < $ky0} {
+      return S
+    }
+    if {$y > $ky1} {
+      return N
+    }
+  }
+  return ""
+}
+
+proc detour_sides {buffer clearance step prefix} {
+  set block [ord::get_db_block]
+  set keepout [[lindex [$block getBlockages] 0] getBBox]
+  set kx0 [$keepout xMin]
+  set kx1 [$keepout xMax]
+  set ky0 [$keepout yMin]
+  set ky1 [$keepout yMax]
+  set detours 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach {first second} {W E S N} {
+      set driver ""
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        set band [keepout_band $x $y $kx0 $ky0 $kx1 $ky1]
+        if {[$iterm isOutputSignal]} {
+          set driver [list $x $y $band]
+        } elseif {$band eq $first || $band eq $second} {
+          dict lappend groups $band [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      if {$driver eq "" || [dict size $groups] < 2 || [lindex $driver 2] in [list $first $second]} {
+        continue
+      }
+      lassign $driver dx dy
+      set offset [expr {round(($clearance + ($detours % 8) * $step) * 1000)}]
+      dict for {band pins} $groups {
+        switch $band {
+          W {set bx [expr {$kx0 - $offset}]; set by [expr {$dy > ($ky0 + $ky1) / 2 ? $ky1 + $offset : $ky0 - $offset}]}
+          E {set bx [expr {$kx1 + $offset}]; set by [expr {$dy > ($ky0 + $ky1) / 2 ? $ky1 + $offset : $ky0 - $offset}]}
+          S {set by [expr {$ky0 - $offset}]; set bx [expr {$dx > ($kx0 + $kx1) / 2 ? $kx1 + $offset : $kx0 - $offset}]}
+          N {set by [expr {$ky1 + $offset}]; set bx [expr {$dx > ($kx0 + $kx1) / 2 ? $kx1 + $offset : $kx0 - $offset}]}
+        }
+        insert_buffer -buffer_cell $buffer -load_pins $pins \
+          -location [list [expr {$bx / 1000.0}] [expr {$by / 1000.0}]] \
+          -buffer_name ${prefix}_${detours}_$band -net_name ${prefix}_${detours}_$band
+      }
+      incr detours
+    }
+  }
+  return $detours
+}

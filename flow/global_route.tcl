@@ -17,6 +17,8 @@ unset_case_analysis [get_ports scan_en]
 source [file dirname [info script]]/detour.tcl
 set detours [detour_keepout 0 $detour_buffer $detour_clearance $detour_step detour]
 puts "global_route: $detours nets buffered round the keep-out"
+set sides [detour_sides $detour_buffer $detour_clearance $detour_step sides]
+puts "global_route: $sides nets with sinks beside opposite sides of the keep-out buffered at its corners"
 detailed_placement
 global_connect
 

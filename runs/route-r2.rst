@@ -112,14 +112,18 @@ parasitics (commit e30709c). Its database for the next stages is the one
 run grt-f wrote at that point (``global_route_unrepaired.odb``), which is
 what the new script writes: the steps before the write are unchanged.
 
-Trial of a second detour (not committed)
-----------------------------------------
+Trial of a second detour
+------------------------
 
 A scratch build added a detour for nets with sinks beside two opposite
 sides of the keep-out (17 nets, ``net15674`` among them) and spread the
 detour buffers over 16 slots in place of 8. Its global route was still
 iterating at 36 extra iterations after about 25 minutes and was stopped to
-give detailed routing the memory (33 GB); it decided nothing.
+give detailed routing the memory (33 GB); it decided nothing. The second
+detour is in the flow since the commit that follows this record, since it
+removes a net that the router could only run through the keep-out; its
+effect on the global route's time is not measured yet. The wider spread
+was left out.
 
 Detailed route of grt-f (run drt-f, in progress)
 ------------------------------------------------
@@ -152,8 +156,8 @@ second layout run beside it.
 What follows
 ------------
 
-Causes found, not yet fixed: the side-to-side nets through the keep-out;
-the crowding at the keep-out's corners, which detours clock nets; leaf
+Causes found: the side-to-side nets through the keep-out (detour added,
+not yet run to the end of a global route); not yet dealt with: the crowding at the keep-out's corners, which detours clock nets; leaf
 clock buffers placed across the SRAM field from their sinks; and the
 port-register drift in the tree's repair. Detailed routing of this design
 takes three hours or more on 10 threads, so the remaining stages (ECO with
