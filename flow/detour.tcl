@@ -4,13 +4,14 @@
 # iterations to find the way round. Its far sinks get a buffer at each of
 # the two corners on the shorter side, so that every part has only legal L
 # shapes. The corners' offsets step through a band, to spread the wires.
+proc keepout_box {block} {
+  set keepout [[lindex [$block getBlockages] 0] getBBox]
+  return [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+}
+
 proc detour_keepout {clocks buffer clearance step prefix} {
   set block [ord::get_db_block]
-  set keepout [[lindex [$block getBlockages] 0] getBBox]
-  set kx0 [$keepout xMin]
-  set kx1 [$keepout xMax]
-  set ky0 [$keepout yMin]
-  set ky1 [$keepout yMax]
+  lassign [keepout_box $block] kx0 ky0 kx1 ky1
   set detours 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getBTerms]] || ([$net getSigType] eq "CLOCK") != $clocks} {
@@ -103,11 +104,7 @@ proc keepout_band {x y kx0 ky0 kx1 ky1} {
 
 proc detour_sides {buffer clearance step prefix} {
   set block [ord::get_db_block]
-  set keepout [[lindex [$block getBlockages] 0] getBBox]
-  set kx0 [$keepout xMin]
-  set kx1 [$keepout xMax]
-  set ky0 [$keepout yMin]
-  set ky1 [$keepout yMax]
+  lassign [keepout_box $block] kx0 ky0 kx1 ky1
   set detours 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
