@@ -165,5 +165,6 @@ cts-a to cts-d are in the record cts-r1, with their own table.
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
-hold repair deal with. The layout picture ``place.png`` is from run ci-r2,
-made by ``make picture`` (``flow/picture.tcl``) from its placed database.
+hold repair deal with. The layout picture ``place.png`` is the placed database of run cts-f
+(RTL b5c527d, scripts cb16cd0), drawn by ``flow/picture.tcl`` (the
+``make picture`` recipe run by hand on that database).
