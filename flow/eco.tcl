@@ -49,6 +49,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# long wires that the global route bent round the keep-out break the slew
+# and capacitance limits first (route-r2: 305 ps at a flop's output, 226 ps
+# at a clock leaf); those are buffered before the timing repair
+report_check_types -max_slew -max_capacitance -violators > \
+  $::env(FLOW_BUILD)/reports/eco_electrical_before.rpt
+repair_design
 repair_timing -setup -repair_tns 0 -max_passes 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
@@ -106,4 +112,6 @@ if {![design_is_routed]} {
 
 estimate_parasitics -global_routing
 puts [format "eco: after, estimated setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators > \
+  $::env(FLOW_BUILD)/reports/eco_electrical_after.rpt
 write_db $::env(FLOW_BUILD)/eco.odb
