@@ -5,7 +5,7 @@ source [file dirname [info script]]/settings.tcl
 # first five took about 2 h 10 min on 10 threads and left 199 violations,
 # the next three 97, and each later one 3 to 10 minutes for a few less. What is
 # left stands in its DRC report and is taken up by the ECO stage's own
-# detailed route, which runs to 24 iterations over the whole design
+# detailed route over the whole design
 read_db $::env(FLOW_BUILD)/global_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 if {![grt::have_routes]} {

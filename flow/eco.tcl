@@ -104,8 +104,11 @@ puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 global_connect
+# 12 iterations: past the eighth each takes minutes on this design for a
+# few violations (run drt-f, runs record route-r2), and what is left stands
+# in the DRC report and the decks' result
 detailed_route \
-  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 24 -verbose 1
+  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
