@@ -34,8 +34,8 @@ picture: build/flow/place.odb
 
 # full sign-off, outside CI: the flow to GDS with its eco, the hand-off
 # views, the signoff run in both modes and the project's own checks on the
-# laid-out netlist. Every step runs whatever the one before gave, and the
-# summary lists each result.
+# laid-out netlist, with the extracted parasitics of the views. Every step
+# runs whatever the one before gave, and the summary lists each result.
 SIGNOFF_OUT := $(BUILD)/signoff/pme_engine
 OWN_CHECKS := check-floorplan scan-sim scan-sim-selftest check-port-skew check-gating check-slvt \
 	check-reset-x check-power-ratio check-bank-duty check-selftest
@@ -48,6 +48,7 @@ signoff: gds views
 	echo "signoff: $$(tail -1 $(BUILD)/signoff/pme_engine.log)" > $(BUILD)/signoff/summary.txt; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_BUILD)/final.odb PORT_SKEW_ODB=$(FLOW_BUILD)/final.odb \
+	      GATE_SPEF=$(VIEWS_BUILD)/pme_engine.spef PORT_SKEW_SPEF=$(VIEWS_BUILD)/pme_engine.spef \
 	      RESET_X_NETLIST=$(GATE_NETLIST) > $(BUILD)/signoff/$$check.log 2>&1; then \
 	    result=PASS; else result=FAIL; status=1; fi; \
 	  echo "$$check: $$result" >> $(BUILD)/signoff/summary.txt; \
