@@ -34,24 +34,31 @@ picture: build/flow/place.odb
 
 # full sign-off, outside CI: the flow to GDS with its eco, the hand-off
 # views, the signoff run in both modes and the project's own checks on the
-# laid-out netlist, with the extracted parasitics of the views. Every step
-# runs whatever the one before gave, and the summary lists each result.
+# laid-out netlist, with the extracted parasitics of the views. The own
+# checks run one after another beside the signoff run. Every step runs
+# whatever the one before gave, and the summary lists each result.
 SIGNOFF_OUT := $(BUILD)/signoff/pme_engine
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan scan-sim scan-sim-selftest check-port-skew check-gating check-slvt \
 	check-reset-x check-power-ratio check-bank-duty check-selftest
 
 .PHONY: signoff
 signoff: gds views
 	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/summary.txt $(BUILD)/signoff/own.txt
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/pme_engine.log 2>&1 || status=1; \
-	echo "signoff: $$(tail -1 $(BUILD)/signoff/pme_engine.log)" > $(BUILD)/signoff/summary.txt; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/pme_engine.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check CHECK_ODB=$(FLOW_BUILD)/final.odb PORT_SKEW_ODB=$(FLOW_BUILD)/final.odb \
 	      GATE_SPEF=$(VIEWS_BUILD)/pme_engine.spef PORT_SKEW_SPEF=$(VIEWS_BUILD)/pme_engine.spef \
 	      RESET_X_NETLIST=$(GATE_NETLIST) > $(BUILD)/signoff/$$check.log 2>&1; then \
 	    result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$check: $$result" >> $(BUILD)/signoff/summary.txt; \
+	  echo "$$check: $$result" >> $(BUILD)/signoff/own.txt; \
 	done; \
+	wait $$signoff_pid || status=1; \
+	echo "signoff: $$(tail -1 $(BUILD)/signoff/pme_engine.log)" > $(BUILD)/signoff/summary.txt; \
+	cat $(BUILD)/signoff/own.txt >> $(BUILD)/signoff/summary.txt; \
 	cat $(BUILD)/signoff/summary.txt; \
 	exit $$status
