@@ -380,8 +380,12 @@ a buffer at each of the two corners on the shorter side, so that the global
 router finds legal paths without long searches. A net with sinks beside
 two opposite sides, whose driver faces neither, gets a buffer for each
 group of sinks outside the corner of its side nearer the driver, since
-without it the router ran such a net through the keep-out and spent over
-an hour on it (runs record route-r2). Global
+without it the router ran such a net through the keep-out (139 of 186
+overflow in a scratch run, runs record route-r2); the global route still
+iterates for over an hour with it (runs record route-r3). The global
+router reserves half of M2's capacity, 35% of M3's and 20% above, since M2
+carries the cells' pin access and held most of the detailed router's
+violations with a flat 25% (runs record route-r3). Global
 routing is followed by detailed routing and an ECO stage that repairs setup
 and hold with extracted parasitics; repair on global-route parasitics was
 dropped, since it routes every change again and did not finish its hold
