@@ -90,3 +90,54 @@ them 11,424 end-of-line keep-out on M2 against 15,867::
    Recheck             23      0   5699      0   3741      0   1225      0    517      0    127      0     16
    Short                0      1   2528     86    824     25   1216     64    442     18    237      3     17
    eolKeepOut           0      0  11424      0   1291      0   1911      0    316      0     80      0     15
+
+Violations after each iteration, and the iteration's time::
+
+   0th optimization iteration   40582   29:18
+   1st optimization iteration    6990   39:45
+   2nd optimization iteration    5530   28:11
+   3rd optimization iteration     264   13:56
+   4th optimization iteration      92    3:00
+   5th guides tiles iteration      79    3:47
+   6th guides tiles iteration      79    3:22
+   7th stubborn tiles iteration    10   11:51
+   8th guides tiles iteration      10    1:12
+
+The stage took 8,351 s (2 h 19 min, against about 3 h for 72 violations
+in drt-f) with 44.8 GB at its peak; the machine had a 16 GB swap file
+added during the run, by hand, since the first run of the session left
+under 3 GB free. What is left::
+
+   Viol/Layer          M2     M3     M4     M5     M6
+   Metal Spacing        0      0      5      1      1
+   Short                2      1      0      0      0
+   Total wire length = 1112563 um.
+   [INFO ANT-0002] Found 0 net violations.
+
+The comment of ``flow/detail_route.tcl`` was changed during the run
+(commit 749fcea, no command changed), so its stamp was renewed by hand
+before the next stages.
+
+Extraction and ECO (run eco-h)
+------------------------------
+
+``make signoff FLOW_CORES=10 THREADS=8`` on commit 4509fb5 then ran
+extraction (64 s) and the ECO stage. With the extracted parasitics at SS
+and FF in one session::
+
+   eco: before, setup -323.7 ps, hold -80.1 ps
+   [INFO RSZ-0034] Found 283 slew violations.
+   [INFO RSZ-0036] Found 3 capacitance violations.
+   [INFO RSZ-0038] Inserted 210 buffers in 283 nets.
+   [INFO RSZ-0094] Found 1629 endpoints with setup violations.
+       final |       0 |    2542 |        3 |      4 |    68 |    +0.0% |  -73.007 |    -2820.3 |    -4596.0 |    414 | u_accumulator.lane\[1\].magnitude_stage2\[127\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1048 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1154 hold buffers.
+   eco: 6431 nets to route again
+
+The setup repair took the worst slack from −323.7 to −73.0 ps (414
+endpoints still failing, TNS −2.8 ns), mostly by Vt swaps (2,371 of 2,542
+resized cells); hold went from −80.1 to +5.0 ps with 1,154 buffers. The
+6,431 nets are then routed again in the stage's own detailed route,
+whose first pass runs over the whole die again.
