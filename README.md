@@ -32,9 +32,13 @@ every figure that rests on their timing is an estimate.
 | Setup and hold after the clock tree, placement parasitics | — | setup WNS −16.9 ps, TNS −0.083 ns; hold WNS −0.5 ps, 2,619 hold buffers | cts-f, cb16cd0 (RTL b5c527d) |
 | Port skew after the clock tree (own script) | 30 ps from the clock's mean | `clk` +34.2 ps at SS (14 late `u_out_buffer` flops, missed), 29.7 ps at FF; `reg_clk` −6.3 ps | cts-f, cb16cd0 |
 | Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 386.8 to 570.0 ps, mean 465.0 / 130.9 to 141.0 ps | cts-f, cb16cd0 |
-| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 on the clock-tree netlist; a crossed pair fails chains 2 and 6 | d8b8352 (database not kept) |
-| Global route overflow | none | 0, after 76 minutes of iterations (one net routed through the keep-out, see runs/route-r2.rst); worst slack with its parasitics −317.5 ps setup, −99.0 ps hold, no repair | grt-f, cb16cd0 |
-| Setup and hold after routing, both modes | sign-off PASS | not run: detailed routing of grt-f was at 72 router violations after 11 of its 24 iterations (three hours on 10 threads) when this was written | drt-f, e30709c |
+| Port skew after detailed routing, before the ECO (own script, extracted parasitics) | 30 ps from the clock's mean | `clk` +90.3 ps at SS and +78.9 ps at FF (the same 14 `u_out_buffer` flops, missed); `reg_clk` −5.4 ps | drt-h, 4509fb5 |
+| Insertion delay after detailed routing, `clk` / `reg_clk` at SS | — | 367.3 to 525.7 ps, mean 430.4 / 129.2 to 138.8 ps | drt-h, 4509fb5 |
+| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 (15,401 flops) on the clock-tree netlist; a crossed pair fails chains 2 and 6 | cts-g, e376182; selftest at d8b8352 (database not kept) |
+| Global route overflow | none | 0, after 71 minutes of iterations with half of M2 and 35% of M3 reserved; worst slack with its parasitics −238.7 ps setup, −76.0 ps hold, no repair (grt-f: −317.5 and −99.0) | grt-h, 84c3c89 |
+| Detailed route | no violation | 10 router violations after 9 iterations (2 h 19 min on 10 threads), 1,112,563 um; no antenna violation (the kit has no antenna rules) | drt-h, 84c3c89 |
+| Setup and hold after routing, extracted parasitics | WNS 0 | before the ECO −323.7 ps setup, −80.1 ps hold; after its repair −73.0 ps setup (414 endpoints), +5.0 ps hold, estimated before the ECO's routing ended | eco-h, 4509fb5 |
+| Setup and hold after routing, both modes, `signoff` | sign-off PASS | not run yet: the ECO's detailed route was still running when this was written | |
 | Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
 | Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat | bench, 6e24448 |
@@ -43,8 +47,8 @@ every figure that rests on their timing is an estimate.
 | Placed utilization by region (west, below, east of and above the keep-out) | west not much above the die | die 45.9%, west 45.7%, below 50.5%, east 43.3%, above 44.9% | ci-r2 |
 | Clock-gated flops | at least 92% | 97.35% | ci-r2 placed netlist; 97.35% again on the b33e6fd clock-tree netlist |
 | SLVT cells | at most 35% | 4.1% | ci-r2 placed netlist; 6.36% on the b33e6fd clock-tree netlist |
-| Bank enable, full load / idle | at most 30% / none | 24.14% for every bank / none in 6,000 idle cycles | gate-level activity of the clock-tree netlist, cts-f (b5c527d) |
-| Idle and half-rate power over full load | at most 15% and 60% | 6.06% and 57.61% of 67.7 mW at TT; clock-tree netlist, placement parasitics, not yet routed (62.08% before the lane change) | cts-f, b5c527d |
+| Bank enable, full load / idle | at most 30% / none | 24.14% for every bank / none in 6,000 idle cycles | gate-level activity of the routed netlist before the ECO, drt-h (4509fb5); the same on cts-f |
+| Idle and half-rate power over full load | at most 15% and 60% | 6.08% and 57.57% of 70.7 mW at TT on the routed netlist before the ECO with extracted parasitics (6.06% and 57.61% of 67.7 mW on the clock-tree netlist of cts-f) | drt-h, 4509fb5 |
 | Static IR drop at back-to-back sweeps | 2.4% | not run | |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges (the RTL does not compile in Icarus, see below) | ci-r1 synthesized netlist |
 | Line and branch coverage | 90% | 98.32% and 96.88% | coverage and mutants, b5c527d |
@@ -57,12 +61,15 @@ result and an unpacked-array default). The design is not signed off. The RTL is 
 outline is in the plan's floorplan section); from there on an RTL change
 needs a reason from a report, a review or a failing test. The layout has been rebuilt
 from synthesis through scan stitching, the clock tree and its repair (run
-cts-f) and global routing (run grt-f), and its detailed routing (run drt-f)
-was under way when this was written; the global route's slack collapse
-and its long iteration are diagnosed in runs/route-r2.rst (a net routed
-through the keep-out, crowding at the keep-out's corners that detours
-clock nets, and leaf clock buffers placed across the SRAM field). Timing
-repair moved from global route to the ECO stage with extracted parasitics.
+cts-g), global routing (run grt-h) and detailed routing (run drt-h, 10
+router violations left); the ECO on extracted parasitics repaired hold and
+most of setup (−73.0 ps left) and its own detailed route was still
+running when this was written, so no final database, GDS, hand-off view
+or `signoff` result exists yet (runs/route-r3.rst). The global route's
+slack loss is diagnosed in runs/route-r2.rst: crowding at the keep-out's
+corners that detours clock nets (the port registers' clock among them,
+hence the port skew), and the lane-1 accumulator spread round the south
+SRAMs with leaf clock buffers placed across that field.
 Runs marked "database not kept" were made on a machine that was replaced
 before their databases could be rebuilt. Every open item stands in
 `signoff/pending` or `tb/pending`.
@@ -89,11 +96,11 @@ repair), `make route` (global and detailed), `make finish` (ECO, fill),
 `make scan-sim` and `make scan-sim-selftest`, and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run` in both modes and the own
 checks, and writes `build/signoff/summary.txt`. It does not finish
-in one working session: in runs cts-f, grt-f and drt-f synthesis to the
-repaired clock tree took 37 minutes on 8 threads, global routing 76
-minutes and detailed routing over three hours on 10 threads (with 44 GB
-of memory at its peak), and the ECO, extraction, GDS and the sign-off run
-come on top.
+in one working session: in runs cts-f, grt-h and drt-h synthesis to the
+repaired clock tree took 37 minutes on 8 threads, global routing 71
+minutes and detailed routing 2 h 19 min on 10 threads (with 45 GB of
+memory at its peak), and the ECO (whose own detailed route passes over
+the whole die again), extraction, GDS and the sign-off run come on top.
 
 ## Tools
 
