@@ -154,7 +154,7 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - route-r2
    * - drt-f
      - e30709c
-     - detailed route of grt-f, 24 iterations at most (in progress)
+     - detailed route of grt-f, 24 iterations at most, stopped by the session's end
      - 
      - 
      - 
@@ -162,6 +162,56 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 72 router violations after 11 iterations
      - 50,583
      - route-r2
+   * - cts-g
+     - e376182, rebuilt from placement
+     - the same stages as cts-f after the side detour's commits; same figures
+     - −16.9
+     - −0.083
+     - −0.5
+     - 
+     - not run
+     - 50,583
+     - route-r3
+   * - grt-h-flat
+     - e376182 (scratch copy)
+     - global route of cts-g, 25% reserved on every layer, with the side detour
+     - 
+     - 
+     - 
+     - stopped at its 96th extra iteration after 79 minutes
+     - not run
+     - 50,583
+     - route-r3
+   * - grt-h
+     - 84c3c89
+     - global route of cts-g, 50% of M2, 35% of M3 and 20% above reserved
+     - −238.7
+     - 
+     - −76.0
+     - 0
+     - not run
+     - 50,583
+     - route-r3
+   * - drt-h
+     - 84c3c89 (8 iterations at most)
+     - detailed route of grt-h; extracted parasitics, SS and FF in one session
+     - −323.7
+     - 
+     - −80.1
+     - 
+     - 10 router violations after 9 iterations
+     - 50,583
+     - route-r3
+   * - eco-h
+     - 4509fb5
+     - ECO repair on drt-h's extracted parasitics, estimate before its routing
+     - −73.0
+     - −2.82
+     - +5.0
+     - 
+     - its detailed route was running when this was written
+     - 50,583
+     - route-r3
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
