@@ -218,3 +218,6 @@ Hold before the clock tree is read with ideal clocks. Its worst path is a
 hold repair deal with. The layout picture ``place.png`` is the placed database of run cts-f
 (RTL b5c527d, scripts cb16cd0), drawn by ``flow/picture.tcl`` (the
 ``make picture`` recipe run by hand on that database).
+The picture ``route.png`` is the routed database of run drt-h (scripts
+84c3c89, before the ECO), drawn by ``flow/picture.tcl`` run by hand with
+``PICTURE_ODB=build/flow/detail_route.odb``.

@@ -10,7 +10,9 @@ eight factor banks when the box changes. The block is flat, in ASAP7 at
 1.1 GHz (909 ps at SS), with nine SRAM macros, ORFS synthesis and the
 project's own OpenROAD stages.
 
-![placed layout](runs/place.png)
+![routed layout](runs/route.png)
+
+The routed database of run drt-h (before the ECO); the placed one is runs/place.png.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
