@@ -21,7 +21,7 @@ set hold [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 if {$setup >= 0 && $hold >= 0} {
   puts "eco: nothing to repair"
-  write_db $::env(FLOW_BUILD)/eco.odb
+  write_db $::env(FLOW_BUILD)/eco_repair.odb
   exit
 }
 
@@ -75,9 +75,11 @@ foreach inst $locked {
 
 # wires of every net whose pins changed or moved are rebuilt
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
         dict set touched [[$iterm getNet] getName] 1
@@ -94,6 +96,41 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+
+# The router plans a pin's access together with the cells beside it in its
+# row, so a new or moved cell can leave an unchanged neighbour's pin without
+# an access point, and the router then stops (DRT-1231; run eco-h stopped so
+# on a scan enable pin beside a new buffer after 25 minutes). The nets of
+# the cells that abut a changed cell, within a margin, are rebuilt too.
+set margin [expr {int(1.0 * [$block getDbUnitsPerMicron])}]
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry xmin xmax other
+    if {$xmax < $x0 || $xmin > $x1 || $other eq $inst} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] new, moved or resized cells, $neighbours cells beside them"
+
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -104,17 +141,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 global_route -end_incremental
 global_connect
-# 12 iterations: past the eighth each takes minutes on this design for a
-# few violations (run drt-f, runs record route-r2), and what is left stands
-# in the DRC report and the decks' result
-detailed_route \
-  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
 
-estimate_parasitics -global_routing
-puts [format "eco: after, estimated setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-report_check_types -max_slew -max_capacitance -violators > \
-  $::env(FLOW_BUILD)/reports/eco_electrical_after.rpt
-write_db $::env(FLOW_BUILD)/eco.odb
+# the routing is a stage of its own (flow/eco_route.tcl), so that a route
+# that stops is not preceded by the repair again
+write_db $::env(FLOW_BUILD)/eco_repair.odb

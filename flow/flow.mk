@@ -118,8 +118,11 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/cts_repair.odb $(HASH)/global_rout
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb $(HASH)/detail_route.sha
 	$(call stage,flow/detail_route.tcl,detail_route)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(HASH)/eco.sha
+$(FLOW_BUILD)/eco_repair.odb: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(HASH)/eco.sha
 	$(call stage,flow/eco.tcl,eco,$(TWO_CORNERS))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repair.odb $(HASH)/eco_route.sha
+	$(call stage,flow/eco_route.tcl,eco_route,$(TWO_CORNERS))
 
 finish: $(FLOW_BUILD)/final.odb
 
