@@ -139,5 +139,17 @@ and FF in one session::
 The setup repair took the worst slack from −323.7 to −73.0 ps (414
 endpoints still failing, TNS −2.8 ns), mostly by Vt swaps (2,371 of 2,542
 resized cells); hold went from −80.1 to +5.0 ps with 1,154 buffers. The
-6,431 nets are then routed again in the stage's own detailed route,
-whose first pass runs over the whole die again.
+6,431 nets were then routed again in the stage's own detailed route,
+whose first pass runs over the whole die again (18,467 violations at 90%
+of it, 40.6 GB). 25 minutes in, the router stopped::
+
+   [ERROR DRT-1231] Pin u_lane\[1\].u_lane.u_scale_re.stage1_rows\[45\]$_DFF_P_/SE does not have access point
+
+The router plans a pin's access together with the cells beside it in its
+row; a flop's scan enable pin lost its access point next to a new or moved
+cell. The ECO now also rebuilds the nets of every cell that lies within
+1 um of a new, moved or resized cell in its row, and its routing is a
+stage of its own (``flow/eco_route.tcl``) that starts from the repair's
+database, so that a stopped route does not repeat the repair (commit
+162133c). The ECO was started again (run eco-i) on the same extracted
+database.
