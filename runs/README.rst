@@ -209,6 +209,16 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - −2.82
      - +5.0
      - 
+     - its detailed route stopped on DRT-1231
+     - 50,583
+     - route-r3
+   * - eco-i
+     - 162133c
+     - the same repair, the nets beside changed cells rebuilt too (18,346 nets)
+     - −73.0
+     - −2.82
+     - +5.0
+     - 
      - its detailed route was running when this was written
      - 50,583
      - route-r3

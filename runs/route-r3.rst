@@ -153,3 +153,15 @@ stage of its own (``flow/eco_route.tcl``) that starts from the repair's
 database, so that a stopped route does not repeat the repair (commit
 162133c). The ECO was started again (run eco-i) on the same extracted
 database.
+
+ECO again (run eco-i)
+---------------------
+
+``make build/flow/eco.odb FLOW_CORES=10`` (flow.mk) on commit 162133c
+repeated the repair with the same figures in 9 minutes and then::
+
+   eco: 3768 new, moved or resized cells, 11794 cells beside them
+   eco: 18346 nets to route again
+
+Its route stage (``flow/eco_route.tcl``) was in its first pass when this
+was written (15,222 violations at 30%).
