@@ -12,9 +12,39 @@ if {![grt::have_routes]} {
 
 # 12 iterations: past the eighth each takes minutes on this design for a
 # few violations (runs drt-f and drt-h), and what is left stands in the DRC
-# report and the decks' result
-detailed_route \
-  -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
+# report and the decks' result.
+#
+# On a routed block the router can stop on DRT-1231, a pin without an
+# access point, on a net that was not touched and whose cell and neighbours
+# are unchanged (runs eco-h and eco-i, both on the scan enable pin of
+# u_lane[1].u_lane.u_scale_re.stage1_rows[45], runs record route-r3). The
+# old wire of that pin's net is then destroyed and the route run again, up
+# to four times.
+set attempt 0
+while {1} {
+  incr attempt
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt -droute_end_iter 12 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+    error "eco_route: detailed route stopped: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco_route: no cell $inst_name for the pin without access point"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "eco_route: attempt $attempt stopped on $inst_name/$pin_name, net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {![design_is_routed]} {
   error "eco_route: the design has unrouted nets"
 }
