@@ -219,7 +219,17 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - −2.82
      - +5.0
      - 
-     - its detailed route was running when this was written
+     - its detailed route stopped on DRT-1231, same pin
+     - 50,583
+     - route-r3
+   * - eco-j
+     - b5f6cb1
+     - the route of eco-i's repair database, retried on DRT-1231
+     - 
+     - 
+     - 
+     - 
+     - running when this was written
      - 50,583
      - route-r3
 

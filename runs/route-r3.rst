@@ -163,5 +163,16 @@ repeated the repair with the same figures in 9 minutes and then::
    eco: 3768 new, moved or resized cells, 11794 cells beside them
    eco: 18346 nets to route again
 
-Its route stage (``flow/eco_route.tcl``) was in its first pass when this
-was written (15,222 violations at 30%).
+Its route stage (``flow/eco_route.tcl``) stopped 32 minutes in, at 80%
+of its first pass (34,868 violations), on the same pin as eco-h::
+
+   [ERROR DRT-1231] Pin u_lane\[1\].u_lane.u_scale_re.stage1_rows\[45\]$_DFF_P_/SE does not have access point
+
+That flop, its neighbours in its row and the rows beside it, and its
+scan enable net ``net17322`` (52 pins, still with its old wire) are the
+same in ``detail_route.odb`` and ``eco_repair.odb``, so the neighbour rule
+was not the cure here. The route stage now catches DRT-1231, destroys the
+old wire of the named pin's net and routes again, up to four times (commit
+b5f6cb1). Its run (eco-j) was started at 04:24
+UTC from the same repair database and was in its first attempt when this
+was written; each stop costs about half an hour of first pass.

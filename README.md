@@ -40,7 +40,7 @@ every figure that rests on their timing is an estimate.
 | Global route overflow | none | 0, after 71 minutes of iterations with half of M2 and 35% of M3 reserved; worst slack with its parasitics −238.7 ps setup, −76.0 ps hold, no repair (grt-f: −317.5 and −99.0) | grt-h, 84c3c89 |
 | Detailed route | no violation | 10 router violations after 9 iterations (2 h 19 min on 10 threads), 1,112,563 um; no antenna violation (the kit has no antenna rules) | drt-h, 84c3c89 |
 | Setup and hold after routing, extracted parasitics | WNS 0 | before the ECO −323.7 ps setup, −80.1 ps hold; after its repair −73.0 ps setup (414 endpoints), +5.0 ps hold, before the ECO's routing | eco-h, 4509fb5; the same repair in eco-i, 162133c |
-| Setup and hold after routing, both modes, `signoff` | sign-off PASS | not run yet: the ECO's detailed route stopped on DRT-1231 in eco-h, and its rerun was still routing when this was written | eco-h, eco-i |
+| Setup and hold after routing, both modes, `signoff` | sign-off PASS | not run yet: the ECO's detailed route stopped on DRT-1231 in eco-h and eco-i, and its rerun (eco-j) was still routing when this was written | eco-h, eco-i, eco-j |
 | Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
 | Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat | bench, 6e24448 |
@@ -65,9 +65,10 @@ needs a reason from a report, a review or a failing test. The layout has been re
 from synthesis through scan stitching, the clock tree and its repair (run
 cts-g), global routing (run grt-h) and detailed routing (run drt-h, 10
 router violations left); the ECO on extracted parasitics repaired hold and
-most of setup (−73.0 ps left); its own detailed route stopped on a pin
-left without an access point, and its rerun with the neighbouring cells'
-nets rebuilt (run eco-i) was still routing when this was written, so no
+most of setup (−73.0 ps left); its own detailed route stopped twice on
+the same pin left without an access point (runs eco-h and eco-i), and its
+rerun that routes such a pin's net anew (run eco-j) was still routing when
+this was written, so no
 final database, GDS, hand-off view or `signoff` result exists yet
 (runs/route-r3.rst). The global route's
 slack loss is diagnosed in runs/route-r2.rst: crowding at the keep-out's
