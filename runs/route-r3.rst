@@ -174,5 +174,13 @@ same in ``detail_route.odb`` and ``eco_repair.odb``, so the neighbour rule
 was not the cure here. The route stage now catches DRT-1231, destroys the
 old wire of the named pin's net and routes again, up to four times (commit
 b5f6cb1). Its run (eco-j) was started at 04:24
-UTC from the same repair database and was in its first attempt when this
-was written; each stop costs about half an hour of first pass.
+UTC from the same repair database. Its first attempt stopped on the same
+pin after 28 minutes, and the retry took over as written::
+
+   [ERROR DRT-1231] Pin u_lane\[1\].u_lane.u_scale_re.stage1_rows\[45\]$_DFF_P_/SE does not have access point
+   eco_route: attempt 1 stopped on u_lane\[1\].u_lane.u_scale_re.stage1_rows\[45\]$_DFF_P_/SE, net net17322 is routed again
+
+The second attempt started at 05:07 UTC with 31 GB still held from the
+first (the router's own count of violations carried over, 34,868 at its
+10%), and was in its first pass when this was written; whether it passes
+that pin is not known yet.
