@@ -35,6 +35,123 @@ source [file dirname [info script]]/detour.tcl
 set detours [detour_keepout 1 $clock_detour_buffer $detour_clearance $detour_step clkdetour]
 puts "cts: $detours clock nets buffered round the keep-out"
 
+# long clock wires
+# The builder places a subtree's buffers by its topology and then moves
+# those that land in the keep-out to the nearest free site, which can be
+# on another side of it than their sinks. In run signoff-k a leaf buffer of
+# u_lane[1].u_lane.u_scale_re's stage 2 clock stood 146 um from its ten
+# registers, and clock slew reached 342.9 ps at TT against 60 ps; 53 clock
+# nets then had a sink over 60 um from their driver. Sinks (registers,
+# gates and macros, not the builder's own buffers) farther than the reach
+# from their driver are grouped by squares of the reach, and each group
+# gets a buffer at its centre and repeaters back along an L-shaped path
+# clear of the keep-out, one every reach um.
+proc segment_crosses {x0 y0 x1 y1 kx0 ky0 kx1 ky1} {
+  if {$y0 == $y1} {
+    return [expr {$y0 > $ky0 && $y0 < $ky1 && max($x0, $x1) > $kx0 && min($x0, $x1) < $kx1}]
+  }
+  return [expr {$x0 > $kx0 && $x0 < $kx1 && max($y0, $y1) > $ky0 && min($y0, $y1) < $ky1}]
+}
+
+proc clock_repeaters {reach buffer prefix} {
+  set block [ord::get_db_block]
+  lassign [keepout_box $block] kx0 ky0 kx1 ky1
+  set span [expr {round($reach * 1000)}]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![llength [$net getBTerms]]} {
+      lappend nets $net
+    }
+  }
+  set added 0
+  set groups 0
+  set blocked 0
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far [dict create]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      # the builder's own branches, between its buffers, are balanced and left as they are
+      if {[regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $span} {
+        dict lappend far "[expr {$x / $span}],[expr {$y / $span}]" [list $iterm $x $y]
+      }
+    }
+    dict for {key members} $far {
+      set gx 0.0
+      set gy 0.0
+      set pins {}
+      foreach member $members {
+        lassign $member iterm x y
+        set gx [expr {$gx + $x}]
+        set gy [expr {$gy + $y}]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set gx [expr {round($gx / [llength $members])}]
+      set gy [expr {round($gy / [llength $members])}]
+      # the L path from the group back to the driver, across or along first
+      set path ""
+      foreach {cx cy} [list $dx $gy $gx $dy] {
+        if {![segment_crosses $gx $gy $cx $cy $kx0 $ky0 $kx1 $ky1]
+            && ![segment_crosses $cx $cy $dx $dy $kx0 $ky0 $kx1 $ky1]} {
+          set path [list $gx $gy $cx $cy $dx $dy]
+          break
+        }
+      }
+      if {$path eq ""} {
+        incr blocked
+        continue
+      }
+      incr groups
+      # points every reach um along the path from the group, while more
+      # than the reach of path is left
+      set length [expr {abs($gx - $dx) + abs($gy - $dy)}]
+      set points [list $gx $gy]
+      for {set walked $span} {$length - $walked > $span} {incr walked $span} {
+        set first [expr {abs($gx - [lindex $path 2]) + abs($gy - [lindex $path 3])}]
+        if {$walked <= $first} {
+          set t [expr {double($walked) / max($first, 1)}]
+          lappend points [expr {round($gx + $t * ([lindex $path 2] - $gx))}] [expr {round($gy + $t * ([lindex $path 3] - $gy))}]
+        } else {
+          set second [expr {$length - $first}]
+          set t [expr {double($walked - $first) / max($second, 1)}]
+          lappend points [expr {round([lindex $path 2] + $t * ($dx - [lindex $path 2]))}] \
+            [expr {round([lindex $path 3] + $t * ($dy - [lindex $path 3]))}]
+        }
+      }
+      set loads $pins
+      foreach {px py} $points {
+        set name ${prefix}_$added
+        insert_buffer -buffer_cell $buffer -load_pins $loads \
+          -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] \
+          -buffer_name $name -net_name $name
+        # the names get a suffix, so the buffer is found by its output net
+        set driven [get_nets -of_objects [lindex $loads 0]]
+        set inserted [get_cells -of_objects [get_pins -of_objects $driven -filter "direction == output"]]
+        set loads [get_pins -of_objects $inserted -filter "direction == input"]
+        incr added
+      }
+    }
+  }
+  return [list $groups $added $blocked]
+}
+lassign [clock_repeaters $clock_repeater_reach $clock_repeater_buffer clkreach] groups added blocked
+puts "cts: $groups far sink groups of clock nets buffered with $added buffers, $blocked left whose paths cross the keep-out"
+
 # latency balance
 # the builder hangs the clock gates on a tree of their own and builds each
 # gated subtree apart, so subtrees reach their registers up to 100 ps apart.

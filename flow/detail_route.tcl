@@ -1,11 +1,13 @@
 source [file dirname [info script]]/settings.tcl
 
-# detailed route on M2 to M7; M8 and M9 carry only the supply grid. The
-# router stops after 8 iterations: in run drt-f (runs record route-r2) the
-# first five took about 2 h 10 min on 10 threads and left 199 violations,
-# the next three 97, and each later one 3 to 10 minutes for a few less. What is
-# left stands in its DRC report and is taken up by the ECO stage's own
-# detailed route over the whole design
+# detailed route on M2 to M7; M8 and M9 carry only the supply grid. This
+# route only gives the ECO's repair its extracted parasitics: the ECO's own
+# route (flow/eco_route.tcl) destroys every wire and routes the whole design
+# again from the guides. So the router stops after its first pass, which
+# routes every net with the violations that a first pass leaves; in run
+# drt-h the passes after it took 1 h 50 min of its 2 h 19 min and changed
+# the wire length by 0.3% (1,116,120 to 1,112,563 um) and the vias by 1.3%.
+# The violations stand in its DRC report.
 read_db $::env(FLOW_BUILD)/global_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 if {![grt::have_routes]} {
@@ -14,7 +16,7 @@ if {![grt::have_routes]} {
 
 detailed_route \
   -output_drc $::env(FLOW_BUILD)/reports/detail_route_drc.rpt \
-  -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
+  -droute_end_iter 0 -verbose 1
 
 # asap7's technology has no antenna rules, so this finds nothing by design
 check_antennas -report_file $::env(FLOW_BUILD)/reports/detail_route_antennas.rpt

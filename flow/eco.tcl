@@ -16,6 +16,18 @@ foreach corner $::env(CORNERS) {
 # the scan enable stays free, as in the tree stage
 unset_case_analysis [get_ports scan_en]
 
+# The scan inputs are timed in the shift mode only, where each reaches its
+# chain's first flop with the shift mode's budget (constraints/shift.sdc:
+# at least 0 ps after the clock's mean arrival); the functional mode's
+# constraints leave them out. Run signoff-k failed hold by -34.0 ps at FF
+# on these paths, which no stage had repaired, so the ECO repairs them under
+# that budget. The late budget of the shift mode belongs to its 10 ns period
+# and is left out here.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set outside [at_mean_arrival reg_clk]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[8]}]
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
@@ -48,6 +60,8 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+source [file dirname [info script]]/detour.tcl
+route_adjustments
 global_route -start_incremental
 # long wires that the global route bent round the keep-out break the slew
 # and capacitance limits first (route-r2: 305 ps at a flop's output, 226 ps
@@ -55,8 +69,13 @@ global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators > \
   $::env(FLOW_BUILD)/reports/eco_electrical_before.rpt
 repair_design
-repair_timing -setup -repair_tns 0 -max_passes 100
+# in run eco-k the setup repair used all of its 100 passes (mostly swaps to
+# SLVT, 2,371 of 2,542 changes) and stopped at -73.0 ps; SLVT cells were
+# 8.23% of all against the 35% allowed, so it gets more passes, and once
+# more after the hold buffers, as the tree stage does
+repair_timing -setup -repair_tns 0 -max_passes 400
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+repair_timing -setup -repair_tns 0 -max_passes 100
 
 # only new and resized cells move in legalization
 set locked {}

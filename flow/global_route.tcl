@@ -8,22 +8,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-# M2 carries the cells' pin access, and in run drt-f most detailed-route
-# violations were there (15,867 of 53,102 end-of-line keep-out on M2 after
-# the first pass) with 52% of its global capacity used against 20 to 43%
-# on M4 to M7. Reserving more of M2 and M3 moves demand up: in run grt-h
-# M2 demand fell from 499,695 to 367,190 with no overflow and the worst
-# slack with global-route parasitics rose from -317.5 to -238.7 ps (setup)
-# and -99.0 to -76.0 ps (hold); runs record route-r3
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.2
-
 # the scan enable stays free, as in the tree stage
 unset_case_analysis [get_ports scan_en]
 
 # nets across the keep-out
 source [file dirname [info script]]/detour.tcl
+route_adjustments
 set detours [detour_keepout 0 $detour_buffer $detour_clearance $detour_step detour]
 puts "global_route: $detours nets buffered round the keep-out"
 set sides [detour_sides $detour_buffer $detour_clearance $detour_step sides]

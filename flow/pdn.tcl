@@ -110,34 +110,49 @@ foreach {layer strap} $lower_straps {
 }
 
 # upper straps
-# M9 and M7 run under the bump columns and M8 along the bump rows. Beside
-# each side of the keep-out the nearest strap of each rail is widened to
-# carry the current of the cut straps round it, and a rail with no strap on
-# that side gets one halfway to the next strap.
-proc beside {straps net side edge limit wide} {
+# M9 runs under the bump columns. Beside each side of the keep-out the
+# nearest M9 strap of each rail is widened, as far as it stays clear of the
+# keep-out, to carry the current of the cut straps round it, and a rail with
+# no strap on that side gets one halfway to the next strap, as wide as the
+# room allows. M8 and M7 form a mesh of straps every mesh_step um,
+# alternating rails and in step with the bump rows and columns, which
+# pdngen cuts at the keep-out; every strap of M8 is at its layer's widest.
+proc beside {straps net side edge limit wide clearance} {
   set nearest ""
   set next $limit
   for {set i 0} {$i < [llength $straps]} {incr i} {
     lassign [lindex $straps $i] position other width
     set distance [expr {($position - $edge) * $side}]
-    if {$distance - $wide / 2 <= 0} {
+    if {$distance - $width / 2 < $clearance} {
       continue
     }
     if {$other eq $net && ($nearest eq "" || $distance < ($nearest_position - $edge) * $side)} {
       set nearest $i
       set nearest_position $position
+      set nearest_width $width
     }
     if {($position - $width / 2 * $side - $next) * $side < 0} {
       set next [expr {$position - $width / 2 * $side}]
     }
   }
   if {$nearest ne ""} {
-    return [lreplace $straps $nearest $nearest [list $nearest_position $net $wide]]
+    # half the room: to the keep-out, and to every other strap
+    set room [expr {($nearest_position - $edge) * $side - $clearance}]
+    for {set i 0} {$i < [llength $straps]} {incr i} {
+      lassign [lindex $straps $i] position other width
+      if {$i != $nearest} {
+        set room [expr {min($room, abs($position - $nearest_position) - $width / 2 - $clearance)}]
+      }
+    }
+    set width [expr {max($nearest_width, min($wide, 2 * $room))}]
+    return [lreplace $straps $nearest $nearest [list $nearest_position $net $width]]
   }
-  if {abs($next - $edge) < 2 * $wide} {
+  set room [expr {abs($next - $edge) - 2 * $clearance}]
+  if {$room < 2.0} {
     error "pdn: no room for a $net strap beside the keep-out at $edge"
   }
-  return [concat $straps [list [list [expr {($edge + $next) / 2}] $net $wide]]]
+  set width [expr {min($wide, $room)}]
+  return [concat $straps [list [list [expr {($edge + $next) / 2}] $net $width]]]
 }
 
 # pdngen measures an offset from the core's corner to the strap's centre
@@ -147,28 +162,39 @@ set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
 
-foreach {layer positions origin end low high} [list \
-    M9 $columns $core_left $core_right $keepout_left $keepout_right \
-    M8 $rows $core_bottom $core_top $keepout_bottom $keepout_top] {
-  set straps {}
-  for {set i 0} {$i < [llength $positions]} {incr i} {
-    lappend straps [list [lindex $positions $i] [expr {$i % 2 ? "VSS" : "VDD"}] $strap_width]
+set straps {}
+for {set i 0} {$i < [llength $columns]} {incr i} {
+  lappend straps [list [lindex $columns $i] [expr {$i % 2 ? "VSS" : "VDD"}] $strap_width]
+}
+set wide [dict get $keepout_strap_width M9]
+foreach net {VDD VSS} {
+  set straps [beside $straps $net -1 $keepout_left $core_left $wide $keepout_strap_clearance]
+  set straps [beside $straps $net 1 $keepout_right $core_right $wide $keepout_strap_clearance]
+}
+foreach strap $straps {
+  lassign $strap position net width
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $width -pitch $bump_pitch \
+    -offset [expr {$position - $core_left}] -number_of_straps 1
+  puts [format "pdn: M9 %s strap at %.3f, %.1f um wide" $net $position $width]
+}
+
+# the mesh: from the first bump column or row (a VDD one), back by whole
+# steps to the first strap that fits inside the core, then a pair of rails
+# every two steps
+foreach {layer first origin end width} [list \
+    M7 [lindex $columns 0] $core_left $core_right $m7_strap_width \
+    M8 [lindex $rows 0] $core_bottom $core_top $m8_strap_width] {
+  set position $first
+  set nets {VDD VSS}
+  while {$position - $mesh_step - $width / 2 >= $origin} {
+    set position [expr {$position - $mesh_step}]
+    set nets [lreverse $nets]
   }
-  set wide [dict get $keepout_strap_width $layer]
-  foreach net {VDD VSS} {
-    set straps [beside $straps $net -1 $low $origin $wide]
-    set straps [beside $straps $net 1 $high $end $wide]
-  }
-  foreach strap $straps {
-    lassign $strap position net width
-    add_pdn_stripe -grid core -layer $layer -nets $net -width $width -pitch $bump_pitch \
-      -offset [expr {$position - $origin}] -number_of_straps 1
-    if {$layer eq "M9"} {
-      add_pdn_stripe -grid core -layer M7 -nets $net -width $m7_strap_width -pitch $bump_pitch \
-        -offset [expr {$position - $origin}] -number_of_straps 1
-    }
-    puts [format "pdn: %s %s strap at %.3f, %.1f um wide" $layer $net $position $width]
-  }
+  add_pdn_stripe -grid core -layer $layer -nets $nets -width $width \
+    -spacing [expr {$mesh_step - $width}] -pitch [expr {2 * $mesh_step}] \
+    -offset [expr {$position - $origin}]
+  puts [format "pdn: %s mesh from %.3f (%s), %.3f um wide, a rail every %.1f um" \
+    $layer $position [lindex $nets 0] $width [expr {2 * $mesh_step}]]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

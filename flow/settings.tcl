@@ -45,8 +45,20 @@ set unscanned_pattern {(^|[./])u_(sync[^./]*|[^./]*reset[^./]*)[./]}
 # power grid
 set bump_pitch 50.0
 set bump_size 16.0
-set strap_width 1.6
-set keepout_strap_width {M8 2.0 M9 3.2}
+# Sign-off's drop analysis takes the kit's sheet resistance, 0.38 to 0.40
+# ohm a square on M6 to M9, so the upper grid is sized by its squares: in
+# run signoff-k the grid of 1.6 um M8 and M9 straps and 0.544 um M7 straps,
+# one of each per rail every 50 um, dropped 5.06% (VDD) and 9.18% (VSS),
+# 25 to 40 mV even under the bumps. M9 carries no signal and has no width
+# limit, so its straps under the bump columns are 10 um wide. M8 (at most
+# 2.0 um wide) and M7 (at most 0.544 um, and a signal layer too) get a
+# strap of each rail every 10 um, so that current runs at most 5 um along
+# M6 and M7 before it climbs. Runs record route-r5.
+set strap_width 10.0
+set keepout_strap_width {M9 12.0}
+set keepout_strap_clearance 1.0
+set mesh_step 5.0
+set m8_strap_width 2.0
 set m7_strap_width 0.544
 
 # the platform's straps: offset, width, spacing and pitch of each pair
@@ -67,6 +79,13 @@ set routing_adjustment 0.25
 set detour_buffer BUFx4_ASAP7_75t_L
 set detour_clearance 3.0
 set detour_step 1.5
+set detour_positions 16
+# the global router gets this share less of each layer within this reach of
+# the keep-out's corners and edges
+set keepout_corner_reach 6.0
+set keepout_corner_adjustment 0.6
+set keepout_edge_reach 1.5
+set keepout_edge_adjustment 0.4
 set supply_layers {M8 M9}
 
 # clock tree and repair
@@ -76,6 +95,8 @@ set balance_percentile 0.8
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_buffer_delay 18
 set clock_detour_buffer BUFx12_ASAP7_75t_L
+set clock_repeater_reach 50.0
+set clock_repeater_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 80
 set sram_clock_distance_weight 0.3
 

@@ -1,10 +1,12 @@
 # upper supply grid: more M8 straps and wider M9 straps
 #
 # M8 and M9 carry no signal (signal and clock routing end at M7), so the
-# straps can be added to a routed database. With one M8 strap per rail every
-# 50 um, current rides up to 25 um along the 0.544 um M7 straps to reach the
-# bumps; more M8 straps cut that run, and wider M9 straps carry it along the
-# bump columns.
+# straps can be added to a routed database. Written to compare variants of
+# the grid of run signoff-k, which had one M8 strap per rail every 50 um:
+# current rode up to 25 um along the 0.544 um M7 straps to reach the bumps;
+# more M8 straps cut that run, and wider M9 straps carry it along the bump
+# columns. The grid stage now builds a mesh of that kind itself
+# (flow/pdn.tcl).
 #
 # upper_grid M8_PITCH M8_WIDTH M9_WIDTH
 #   M8_PITCH   pitch of each rail's M8 straps, um (0: none added)
