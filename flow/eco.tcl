@@ -69,13 +69,16 @@ global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators > \
   $::env(FLOW_BUILD)/reports/eco_electrical_before.rpt
 repair_design
-# in run eco-k the setup repair used all of its 100 passes (mostly swaps to
-# SLVT, 2,371 of 2,542 changes) and stopped at -73.0 ps; SLVT cells were
-# 8.23% of all against the 35% allowed, so it gets more passes, and once
-# more after the hold buffers, as the tree stage does
+# In run eco-k the setup repair used all of its 100 passes (mostly swaps to
+# SLVT, 2,371 of 2,542 changes) and stopped at -73.0 ps, with SLVT cells at
+# 8.23% against the 35% allowed. With 400 passes, then hold, then setup
+# again, a trial on the same database reached -34.5 ps (setup) with hold at
+# -27.9 ps on a few scan paths that setup left no room to delay; hold gets
+# one more pass after the last setup repair.
 repair_timing -setup -repair_tns 0 -max_passes 400
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -repair_tns 0 -max_passes 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # only new and resized cells move in legalization
 set locked {}
@@ -123,7 +126,13 @@ puts "eco: [llength $changed] new, moved or resized cells, [dict size $touched] 
 # incremental route of only the changed nets and the nets of the cells
 # beside them stopped twice on DRT-1231 at an unchanged pin (runs eco-h and
 # eco-i, runs record route-r3) and redid a whole-die first pass anyway.
-global_route -end_incremental
+# With the keep-out's region adjustments, an incremental route on the
+# database of run drt-h, which was routed without them, stopped on
+# GRT-0116 (congestion); the guides are kept with whatever overflow is
+# left, which the congestion report gives, since the detailed router
+# resolves a few overfull cells
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(FLOW_BUILD)/reports/eco_congestion.rpt
 global_connect
 
 # the routing is a stage of its own (flow/eco_route.tcl), so that a route
