@@ -50,7 +50,8 @@
       "+test=port_reset +reg_phase_ns=5.17",
       "+test=errors",
       "+test=box_mid_sweep",
-      "+test=edges +reg_phase_ns=8.29"
+      "+test=edges +reg_phase_ns=8.29",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

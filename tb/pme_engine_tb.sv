@@ -945,6 +945,209 @@ module pme_engine_tb;
       fail($sformatf("SWEEP_COUNT is %0d, expected %0d sweeps", count, expected_count));
   endtask
 
+  // with an orthorhombic box each virial component takes one product of a
+  // coefficient and a moment, plus E on the diagonal, so it is exact once the
+  // coefficient is known. Every FP32 value near the product of the two
+  // reciprocal edges stays a candidate until a sweep rules it out.
+  localparam int COEFFICIENT_SPREAD = 32;
+  localparam int COEFFICIENT_CANDIDATES = 2 * COEFFICIENT_SPREAD + 1;
+
+  int component_axis [6][2] = '{'{0, 0}, '{1, 1}, '{2, 2}, '{0, 1}, '{0, 2}, '{1, 2}};
+  logic [31:0] coefficient_candidate [6][COEFFICIENT_CANDIDATES];
+  bit coefficient_open [6][COEFFICIENT_CANDIDATES];
+  bit component_failed [6];
+
+  function automatic void seed_coefficients();
+    real edge_length [3];
+    logic [31:0] center;
+    foreach (component_failed[c])
+      component_failed[c] = 1'b0;
+    if (config_value(ADDRESS_BOX_BX) != 0 || config_value(ADDRESS_BOX_CX) != 0 || config_value(ADDRESS_BOX_CY) != 0)
+      fail({"case ", case_name, " has no orthorhombic box"});
+    edge_length[0] = fp32_value(config_value(ADDRESS_BOX_AX));
+    edge_length[1] = fp32_value(config_value(ADDRESS_BOX_AX + 16'd2));
+    edge_length[2] = fp32_value(config_value(ADDRESS_BOX_AX + 16'd5));
+    for (int c = 0; c < 6; c++) begin
+      center = fp32_bits(1.0 / (edge_length[component_axis[c][0]] * edge_length[component_axis[c][1]]));
+      for (int j = 0; j < COEFFICIENT_CANDIDATES; j++) begin
+        coefficient_candidate[c][j] = center + 32'(j) - 32'(COEFFICIENT_SPREAD);
+        coefficient_open[c][j] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [79:0] sum_read(int s);
+    return {sum_word[3 * s + 2][15:0], sum_word[3 * s + 1], sum_word[3 * s]};
+  endfunction
+
+  function automatic bit same_value(logic [31:0] first, logic [31:0] second);
+    return first == second || (first[30:0] == 0 && second[30:0] == 0);
+  endfunction
+
+  // sums and results of the last sweep, read with no sweep running
+  function automatic void check_rounding(int sweep);
+    logic [31:0] energy;
+    logic [31:0] moment;
+    logic [31:0] product;
+    logic [31:0] expected;
+    int open;
+    for (int s = 0; s < 7; s++)
+      if (sum_word[3 * s + 2][31:16] != {16{sum_word[3 * s + 2][15]}})
+        fail($sformatf("sweep %0d SUM %0d word 2 is %h, not sign-extended", sweep, s, sum_word[3 * s + 2]));
+    energy = sum_fp32(sum_read(0));
+    if (result_word[0] !== energy)
+      fail($sformatf("sweep %0d ENERGY is %h, SUM 0 rounds to %h", sweep, result_word[0], energy));
+    for (int c = 0; c < 6; c++) begin
+      if (component_failed[c])
+        continue;
+      moment = sum_fp32(sum_read(c + 1));
+      open = 0;
+      for (int j = 0; j < COEFFICIENT_CANDIDATES; j++) begin
+        if (!coefficient_open[c][j])
+          continue;
+        product = fp32_bits(fp32_value(coefficient_candidate[c][j]) * fp32_value(moment));
+        if (c < 3)
+          expected = fp32_bits(fp32_value(energy) - fp32_value(product));
+        else
+          expected = {~product[31], product[30:0]};
+        if (same_value(expected, result_word[c + 1]))
+          open++;
+        else
+          coefficient_open[c][j] = 1'b0;
+      end
+      if (open == 0) begin
+        component_failed[c] = 1'b1;
+        fail($sformatf("sweep %0d %s is %h, which no coefficient near %g gives from SUM %0d (%h as FP32)", sweep,
+                       result_name[c + 1], result_word[c + 1], fp32_value(coefficient_candidate[c][COEFFICIENT_SPREAD]),
+                       c + 1, moment));
+      end
+    end
+  endfunction
+
+  function automatic int open_coefficients(int c);
+    int open;
+    open = 0;
+    for (int j = 0; j < COEFFICIENT_CANDIDATES; j++)
+      open += int'(coefficient_open[c][j]);
+    return open;
+  endfunction
+
+  // the sums add truncated terms exactly, so a share of a few points sums to
+  // the terms that each of them gave alone. The bench chooses such subsets to
+  // get sums whose rounding carries through many bits.
+  localparam int PROBE_POINTS = 16;
+  int probe_offset [PROBE_POINTS];
+  logic [79:0] probe_term [PROBE_POINTS][7];
+  logic [79:0] expected_sum [7];
+
+  // trailing ones of the significand when a sum rounds up, else 0
+  function automatic int carry_length(logic [79:0] sum);
+    logic [79:0] value;
+    logic [79:0] rest;
+    logic [79:0] half;
+    logic [23:0] mantissa;
+    int lead;
+    int run;
+    value = sum[79] ? -sum : sum;
+    if (value == 0)
+      return 0;
+    lead = 79;
+    while (!value[lead])
+      lead--;
+    if (lead <= 23)
+      return 0;
+    mantissa = value[lead -: 24];
+    rest = value & ((80'd1 << (lead - 23)) - 80'd1);
+    half = 80'd1 << (lead - 24);
+    if (rest < half || (rest == half && !mantissa[0]))
+      return 0;
+    run = 0;
+    while (run < 24 && mantissa[run])
+      run++;
+    return run;
+  endfunction
+
+  // probe points spread over the share, none on the kz = 0 plane
+  function automatic void choose_probes();
+    logic [31:0] start;
+    int linear;
+    int offset;
+    start = config_value(ADDRESS_SHARE_START);
+    linear = (int'(start[21:16]) * 64 + int'(start[13:8])) * 33 + int'(start[5:0]);
+    offset = 3;
+    for (int n = 0; n < PROBE_POINTS; n++) begin
+      while ((linear + offset) % 33 == 0)
+        offset++;
+      probe_offset[n] = offset;
+      offset += int'(case_count[0]) / PROBE_POINTS;
+    end
+  endfunction
+
+  // share 0 of the case with every point but the chosen probes set to zero
+  function automatic void plan_probe_share(logic [PROBE_POINTS-1:0] chosen);
+    int count;
+    int beats;
+    int first;
+    bit kept;
+    count = int'(case_count[0]);
+    beats = (count + 1) / 2;
+    first = plan_length;
+    for (int b = 0; b < beats; b++) begin
+      plan_beat[first + b] = case_beat[case_first_beat[0] + b];
+      plan_expect[first + b] = case_out[case_first_beat[0] + b];
+      plan_tolerance[first + b] = case_tolerance[b];
+      plan_check[first + b] = 4'b0011;
+      plan_mark[first + b] = (b == 0 ? MARK_FIRST : MARK_STEADY) | (b == beats - 1 ? MARK_END : 5'b0);
+    end
+    for (int o = 0; o < 2 * beats; o++) begin
+      kept = 1'b0;
+      for (int n = 0; n < PROBE_POINTS; n++)
+        if (chosen[n] && probe_offset[n] == o)
+          kept = 1'b1;
+      if (!kept) begin
+        plan_beat[first + o / 2][64 * (o % 2) +: 64] = '0;
+        plan_expect[first + o / 2][64 * (o % 2) +: 64] = '0;
+        plan_check[first + o / 2][2 + o % 2] = 1'b1;
+      end
+    end
+    plan_length = first + beats;
+  endfunction
+
+  // probes whose terms give the longest carry in the rounding of sum s
+  function automatic logic [PROBE_POINTS-1:0] longest_carry(int s, output int longest);
+    logic [PROBE_POINTS-1:0] chosen;
+    logic [PROBE_POINTS-1:0] best;
+    logic [79:0] total;
+    int flip;
+    int run;
+    chosen = '0;
+    best = '0;
+    total = '0;
+    longest = -1;
+    for (int step = 1; step < (1 << PROBE_POINTS); step++) begin
+      flip = 0;
+      while (!step[flip])
+        flip++;
+      chosen[flip] = !chosen[flip];
+      total = chosen[flip] ? total + probe_term[flip][s] : total - probe_term[flip][s];
+      run = carry_length(total);
+      if (run > longest) begin
+        longest = run;
+        best = chosen;
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic read_sweep(int expected_count);
+    for (int k = 0; k < 7; k++)
+      read_register(ADDRESS_ENERGY + 16'(k), result_word[k]);
+    for (int w = 0; w < 21; w++)
+      read_register(ADDRESS_SUM + 16'(4 * (w / 3) + w % 3), sum_word[w]);
+    expect_register(ADDRESS_SWEEP_COUNT, '1, 32'(expected_count), "SWEEP_COUNT after a probe share");
+    expect_status(STATUS_BITS, FACTORS_VALID | RESULT_VALID, "probe share");
+  endtask
+
   // stream control
   task automatic wait_cycles(int cycles);
     repeat (cycles) @(negedge clk);
@@ -1395,6 +1598,7 @@ module pme_engine_tb;
     logic [31:0] data;
     logic [15:0] address;
     real reset_delay [8] = '{0.5, 3.1, 6.3, 9.6, 0.5, 3.1, 6.3, 9.6};
+    int long_reset [3] = '{100, 230, 400};
     start_up();
     load_case("workload");
     write_register(ADDRESS_IRQ_ENABLE, IRQ_BITS);
@@ -1460,6 +1664,22 @@ module pme_engine_tb;
     port_drop();
     if (data !== config_value(ADDRESS_SHARE_START))
       fail($sformatf("SHARE_START reads %h after a core reset that came before its acknowledge", data));
+
+    // the same with core resets long enough for the port to withdraw the request
+    foreach (long_reset[n]) begin
+      address = ADDRESS_BOX_AX + 16'(2 * n + 1);
+      port_raise(1'b0, address, '0);
+      #(0.5);
+      rst_n = 1'b0;
+      repeat (long_reset[n]) @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b1;
+      port_wait_ack(data);
+      port_drop();
+      if (data !== config_value(address))
+        fail($sformatf("address %h reads %h after a core reset of %0d cycles that came before its acknowledge", address,
+                       data, long_reset[n]));
+    end
 
     // core resets at several delays after the port took the request, short and long
     foreach (reset_delay[n]) begin
@@ -1824,6 +2044,67 @@ module pme_engine_tb;
     finish_checks();
   endtask
 
+  task automatic test_rounding();
+    int sweeps;
+    start_up();
+    load_case("orthorhombic");
+    apply_config();
+    box_change("orthorhombic box change");
+    seed_coefficients();
+    sweeps = 0;
+
+    // the case's own shares, also against the model
+    for (int s = 0; s < case_shares; s++) begin
+      void'(plan_share(s, MARK_STEADY));
+      run_stream(plan_length, 4000, "orthorhombic share");
+      sweeps++;
+      wait_published(sweeps, 2000, "orthorhombic share");
+      check_results(sweeps);
+      check_rounding(sweeps);
+    end
+
+    // each probe point alone
+    choose_probes();
+    for (int n = 0; n < PROBE_POINTS; n++) begin
+      plan_probe_share(PROBE_POINTS'(1) << n);
+      run_stream(plan_length, 4000, "probe share");
+      sweeps++;
+      wait_published(sweeps, 2000, "probe share");
+      read_sweep(sweeps);
+      check_rounding(sweeps);
+      for (int k = 0; k < 7; k++)
+        probe_term[n][k] = sum_read(k);
+    end
+
+    // for each sum, the probes that carry its rounding furthest
+    for (int target = 0; target < 7; target++) begin
+      logic [PROBE_POINTS-1:0] chosen;
+      int longest;
+      chosen = longest_carry(target, longest);
+      for (int k = 0; k < 7; k++) begin
+        expected_sum[k] = '0;
+        for (int n = 0; n < PROBE_POINTS; n++)
+          if (chosen[n])
+            expected_sum[k] += probe_term[n][k];
+      end
+      plan_probe_share(chosen);
+      run_stream(plan_length, 4000, "carry share");
+      sweeps++;
+      wait_published(sweeps, 2000, "carry share");
+      read_sweep(sweeps);
+      for (int k = 0; k < 7; k++)
+        if (sum_read(k) !== expected_sum[k])
+          fail($sformatf("sweep %0d SUM %0d is %h, but the terms of its points alone add up to %h", sweeps, k, sum_read(k),
+                         expected_sum[k]));
+      check_rounding(sweeps);
+      $display("rounding: sweep %0d rounds SUM %0d up through %0d trailing ones", sweeps, target, longest);
+    end
+
+    $display("rounding: %0d sweeps, coefficients left open %0d %0d %0d %0d %0d %0d", sweeps, open_coefficients(0),
+             open_coefficients(1), open_coefficients(2), open_coefficients(3), open_coefficients(4), open_coefficients(5));
+    finish_checks();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1839,6 +2120,7 @@ module pme_engine_tb;
       "errors": test_errors();
       "box_mid_sweep": test_box_mid_sweep();
       "edges": test_edges();
+      "rounding": test_rounding();
       default: abort({"unknown test ", test});
     endcase
   end
