@@ -320,16 +320,27 @@ Power
 -----
 
 Signals use M1 to M7. The grid has the M1 and M2 rails, M5 and M6 straps,
-and M8 and M9 straps aligned to the bump arrays: 50 um for each rail, with
-VSS offset from VDD by 25 um in both axes, and no bump over the keep-out.
-The grid is cut at the keep-out, since via-last TSVs pass through every
-metal layer and block routing there (Power Distribution in TSV Based 3-D
-Processor-Memory Stacks, section 2.3). They join the grid only at the top
-metal, with no parallel path through the lower layers (same thesis, section
-3.4.2), so the M8 and M9 straps along the keep-out's sides are widened to
-carry the current around it. Via-last TSVs are mainly inductive (same
-thesis, Table 2.1 and section 4.2.3), and decap cells ring the keep-out to
-damp the supply there.
+a mesh of M7 and M8 straps, and M9 straps under the bump columns. Bumps lie
+on a 50 um array for each rail, with VSS offset from VDD by 25 um in both
+axes, and no bump over the keep-out. The grid is cut at the keep-out, since
+via-last TSVs pass through every metal layer and block routing there (Power
+Distribution in TSV Based 3-D Processor-Memory Stacks, section 2.3). They
+join the grid only at the top metal, with no parallel path through the
+lower layers (same thesis, section 3.4.2), so the M9 straps along the
+keep-out's sides are widened to carry the current around it. Via-last TSVs
+are mainly inductive (same thesis, Table 2.1 and section 4.2.3), and decap
+cells ring the keep-out to damp the supply there.
+
+The straps are sized by their squares, since the kit gives M6 to M9 a
+sheet resistance of 0.38 to 0.40 ohm a square. At 112 mW the cells draw
+about 3.2 uA for each square micron of the die. M9 carries no signals and
+has no width limit, so its straps are 10 um wide (12 um beside the
+keep-out), 5 squares between bumps 50 um apart. M8 may be at most 2.0 um
+wide and M7 at most 0.544 um, so each layer has a strap of each rail every
+10 um, alternating with 5 um between them. Current then runs at most 5 um
+along an M6 or M7 strap before it climbs, where the first grid (one M7 and
+one M8 strap per rail every 50 um) let it run 25 um. The M7 straps take
+about an eighth of M7's tracks, of which the global route used 6.4%.
 
 Static IR drop must stay within 3% per rail at 1.25 times the power of
 back-to-back sweeps. Static drop is linear in current, so the limit at the
@@ -341,12 +352,15 @@ start of the run does not dilute the power. For the drop, each enabled
 factor bank counts 1.6 mW, the moduli table 0.8 mW and a disabled macro
 0.05 mW.
 
-The grid as built misses the limit: sign-off reads 5.06% on VDD and 9.18%
-on VSS at 112.45 mW (runs record route-r4). Most of it lies in the upper
-grid, whose M7 straps are 0.544 um wide and 50 um apart for each rail with
-M8 straps as far apart, and VSS has no bumps along the south edge. The
-grid needs more M7 and M8 straps, wider M9 straps and VSS bumps at the
-south edge, which changes the grid stage and every stage after it.
+The first grid missed the limit: sign-off read 5.06% on VDD and 9.18% on
+VSS at 112.45 mW (runs record route-r4), 25 to 40 mV even under the bumps.
+On the same placement the project's own estimate (make grid-estimate, power
+spread by area) falls from 16.09% to 6.11% on VDD and from 25.54% to
+7.38% on VSS with the present grid (runs record route-r5). The estimate
+reads about three times sign-off's figure, so VSS may still sit near the
+limit. Its worst places are the regions that the keep-out cuts off from
+their bumps, above it for VSS and east of it for VDD, and the VSS rows
+along the south and north edges, which have no VSS bump.
 
 Scan
 ----
@@ -378,6 +392,14 @@ ps of hold, and their read data starts long paths, so the early clock
 serves both. The port registers are ungated or behind one gate for each
 interface, and their skew and the insertion delay are read after the tree.
 
+The builder moves a buffer that lands in the keep-out to the nearest free
+site, which can lie on another side of the keep-out than its sinks. So
+sinks more than 50 um from their driver get a buffer at their centre and
+repeaters back along an L-shaped path clear of the keep-out, one every 50
+um, before the subtrees are balanced. Without them a leaf buffer stood 146
+um from its ten registers, and clock slew reached 342.9 ps at TT against
+60 ps (runs record route-r5).
+
 Routing
 -------
 
@@ -392,14 +414,20 @@ overflow in a scratch run, runs record route-r2); the global route still
 iterates for over an hour with it (runs record route-r3). The global
 router reserves half of M2's capacity, 35% of M3's and 20% above, since M2
 carries the cells' pin access and held most of the detailed router's
-violations with a flat 25% (runs record route-r3). Global
+violations with a flat 25% (runs record route-r3). It gets 60% less of
+every layer within 6 um of the keep-out's corners and 40% less in a 1.5 um
+band along its sides, where the ECO's route had left all of its
+violations against the keep-out's obstruction (runs record route-r4). Global
 routing is followed by detailed routing and an ECO stage that repairs setup
 and hold with extracted parasitics; repair on global-route parasitics was
 dropped, since it routes every change again and did not finish its hold
 pass. The ECO's own route destroys every wire and routes the whole design
 again from the guides: a route that kept the old wires redid a whole-die
 first pass anyway and stopped on a pin without an access point (runs
-record route-r4). Plain filler cells of each cell's Vt fill the rows after
+record route-r4). The detailed route before the ECO therefore stops after
+its first pass, whose wires serve only for the ECO's extracted parasitics.
+The ECO also repairs hold from ``scan_in`` under the shift mode's budget,
+which no other stage sees. Plain filler cells of each cell's Vt fill the rows after
 routing.
 
 Targets

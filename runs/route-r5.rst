@@ -1,0 +1,96 @@
+Route r5: a stronger grid, clock repeaters and the first clean make signoff
+==========================================================================
+
+This record follows route-r4. Its changes touch every stage from the grid
+on, so the run behind it (signoff-m) is a ``make signoff`` from a clean
+checkout of commit 952f006 with an empty build folder: synthesis to GDS,
+the ECO, the hand-off views, ``signoff run`` in both modes and the own
+checks, ``FLOW_CORES=10 THREADS=6 SIGNOFF_FLAGS=--record``.
+
+The grid
+--------
+
+Sign-off's drop analysis takes the kit's sheet resistances (M1 1.268, M2
+0.832, M6 0.38 and M7 to M9 0.401 ohm a square; V1 to V3 17.2 ohm a cut),
+whatever ``set_layer_rc`` says. Its voltage files of signoff-k showed the
+drop spread over the whole die, 5 to 12 mV at the best cells and 18 mV
+(VDD) and 31 mV (VSS) at the median, so the resistance lay in the upper
+grid rather than in any one place::
+
+   rail   worst     median    tenth     best
+   VDD    35.4 mV   18.4 mV   11.8 mV   5.0 mV
+   VSS    64.3 mV   31.4 mV   17.8 mV   5.5 mV
+
+A 1.6 um M9 strap has 31 squares between bumps 50 um apart, and a 0.544
+um M7 strap 92 squares between M8 straps 50 um apart, against cells
+drawing about 3.2 uA a square micron. The grid stage now draws M9 straps
+10 um wide under the bump columns (12 um beside the keep-out where room
+allows, 7.3 um for the VDD strap that east of the keep-out has no bump),
+and a mesh of M7 (0.544 um) and M8 (2.0 um, the layer's widest) straps
+with one of each rail every 10 um. With the project's estimate (``make
+grid-estimate``'s recipe on the placed database, power spread by area,
+the SRAMs at their stated power, 2 threads), on the same placement::
+
+   grid                               VDD        VSS
+   signoff-k's (M7/M8 every 50 um)    16.09 %    25.54 %
+   the mesh and 10 um M9 straps        6.11 %     7.38 %
+
+The estimate reads about three times sign-off's figure on the old grid,
+so VSS may stay near the 2.4% limit. Its worst places are the regions that
+the keep-out cuts off from their bumps (above it for VSS, east of it for
+VDD) and the south and north edges, which have no VSS bump row.
+
+Clock slew at TT
+----------------
+
+Sign-off's clocks check failed on clock slew at TT, 342.9 ps against 60 ps
+on 352 pins, worst at ``u_lane[1].u_lane.u_scale_re.stage2_product[4]``.
+That register's leaf net has ten sinks at x 231 to 242 um, y 107 to 110 um
+(east of the keep-out), and its BUFx12 driver stands at (151.7, 51.8), by
+the keep-out's south-west corner: the tree builder moved it out of the
+keep-out to the nearest free site. On the global-route database of run
+drt-h, 53 clock nets had a sink more than 60 um from their driver, the
+worst 146 um.
+
+The tree stage now gives every group of sinks (registers, gates and
+macros, not the builder's own buffers) more than 50 um from their driver a
+buffer at their centre and repeaters every 50 um back along an L-shaped
+path clear of the keep-out, before the subtrees are balanced. In the run,
+72 groups got 76 buffers; one group, whose every L path crosses the
+keep-out, was left. The balance passes then found the same spread of
+subtree means as before (389.0 to 491.9 ps) and the port registers within
+25.0 ps of the mean, by placement estimates.
+
+The keep-out's corners and the ECO's global route
+-------------------------------------------------
+
+All of eco-k's 248 router violations lay against the keep-out's
+obstruction, most at its west corners. The global router now has 60% less
+of each layer within 6 um of each corner and 40% less in a 1.5 um band
+along each side, and the detour buffers step over 16 positions instead of
+8. The ECO's incremental global route had run without any of the
+adjustments, so its guides for changed nets took the full capacity; it now
+sets them too. On drt-h's database (routed without the region
+adjustments) that incremental route stopped on GRT-0116, so it now keeps
+its guides with whatever overflow is left and writes a congestion report.
+
+The first detailed route
+------------------------
+
+The ECO's route destroys every wire, so the detailed route before it only
+gives the ECO its extracted parasitics. In drt-h the passes after the
+first took 1 h 50 min of 2 h 19 min and changed the wire length by 0.3%.
+The route now stops after its first pass.
+
+The ECO's repair
+----------------
+
+The ECO now repairs hold on ``scan_in`` under the shift mode's budget
+(signoff-k: -34.0 ps at FF, which no stage had seen), and setup gets 400
+passes, then hold, setup and hold again. A trial on drt-h's parasitics
+(``flow/eco.tcl`` run by hand into a folder of its own) reached::
+
+   step                    eco-k (100 passes)    trial
+   setup after repair      -73.0 ps              -54.8 ps
+   hold after repair       +5.0 ps               -27.9 ps (a few scan paths)
+   setup after again                             -34.5 ps, 41 endpoints
