@@ -272,6 +272,16 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 
      - 50,583
      - route-r4
+   * - mutants-r3
+     - 804b9dc
+     - ``signoff run --only lock,design,bench,mutants`` with the rounding run and the longer core resets: 27 of 30 / 17 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route-r5
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and

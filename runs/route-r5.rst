@@ -94,3 +94,38 @@ passes, then hold, setup and hold again. A trial on drt-h's parasitics
    setup after repair      -73.0 ps              -54.8 ps
    hold after repair       +5.0 ps               -27.9 ps (a few scan paths)
    setup after again                             -34.5 ps, 41 endpoints
+
+Mutants
+-------
+
+Three survivors of the "all" draw fell to a stronger testbench (commit
+804b9dc, run mutants-r3, ``signoff run --only lock,design,bench,mutants``).
+A new run, ``+test=rounding`` on the generated case ``orthorhombic`` (an
+untilted box, so that each virial component is one coefficient times one
+moment), checks every result bit-exactly: the energy is SUM 0 rounded to
+nearest even, each virial component follows from one FP32 coefficient, and
+the sums of subsets of one-point shares equal the sums of their points'
+terms, with subsets chosen so that each sum's rounding carries through 12
+to 17 trailing ones. It catches mutants 3 and 25 (and 93 and 108 of the
+control draw). The core reset run now raises reads just before resets of
+100, 230 and 400 clk cycles, which catches mutant 7: its port raises the
+request again during the reset, so the core never sees it low and the
+access is never acknowledged. The old argument that mutant 7 only moved
+the acknowledge was wrong, since the earlier resets (5 to 44 cycles) never
+exposed it.
+
+::
+
+   draw      before (b5c527d)   after (804b9dc)   bar
+   all       24 of 30           27 of 30          26 of 30
+   control   15 of 20           17 of 20          14 of 20
+
+Three survivors stay. Mutant 1 keeps the point counter running past a
+share's count, where every point is invalid and the count is reloaded by
+``in_last`` or a reset. Mutant 9 moves the exponential's sum by 2^-25
+before rounding, at most one unit in the last place against an allowed
+2^-22. Mutant 13 reloads the read register every cycle, and ``reg_rdata``
+still holds the read's value while ``reg_ack`` is high, which is all the
+interface document defines. The bench's 12 runs take 16.3 s of simulation.
+Run signoff-m started from commit 952f006, before this bench, so its
+mutants figure is the old one.

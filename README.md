@@ -54,7 +54,7 @@ every figure that rests on their timing is an estimate.
 | Static IR drop at back-to-back sweeps | 2.4% | VDD 5.06%, VSS 9.18% (missed; an estimate, since the SRAM power is the stated figure), most of it in the upper grid | signoff-k, 5bdcc23 |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist (the RTL does not compile in Icarus, see below) | signoff-k, 5bdcc23 |
 | Line and branch coverage | 90% | 98.32% and 96.88% | coverage and mutants, b5c527d |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 24 of 30 (open) / 15 of 20 | coverage and mutants, b5c527d |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (the testbench's rounding run and longer core resets) | mutants-r3, 804b9dc |
 | `signoff --early` on the placed database | PARTIAL with no failure | PARTIAL, lock, placement, constrained, exceptions and sdc pass | ci-r2 |
 
 The four-state reset check runs on the synthesized netlist, because Icarus
