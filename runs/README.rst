@@ -282,6 +282,16 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 
      - 
      - route-r5
+   * - ir-g1
+     - 952f006 (``flow/upper_grid.tcl`` on signoff-k's database)
+     - ``signoff run --only power,ir``, M8 straps every 10 um a rail and M9 straps 10 um wide added to the routed database of signoff-k
+     - 
+     - 
+     - 
+     - 
+     - drop VDD 2.92%, VSS 3.49% at 112.4 mW
+     - 50,583
+     - route-r5
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and

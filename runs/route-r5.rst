@@ -40,6 +40,40 @@ so VSS may stay near the 2.4% limit. Its worst places are the regions that
 the keep-out cuts off from their bumps (above it for VSS, east of it for
 VDD) and the south and north edges, which have no VSS bump row.
 
+Sign-off's drop on the routed database with the stronger upper grid (run ir-g1)
+------------------------------------------------------------------------------
+
+Sign-off's drop check needs a routed database, and the run's own would
+come late, so the routed database of signoff-k (``build/flow/final.odb``
+of that build folder) got the M8 and M9 part of the change by
+``flow/upper_grid.tcl`` (``upper_grid 10 2.0 10.0``: 29 M8 straps of 2.0 um
+added for one of each rail every 10 um, the 11 M9 straps widened to 10
+um), which M8 and M9 allow on a routed database since they carry no
+signal. The M7 straps of the mesh could not be added there, since M7 holds
+signal wires. ``signoff run --only power,ir`` on a copy of the
+configuration that differs only in ``[files]``::
+
+   drop/VDD: 2.9207 % (at most 2.4), 20.4 mV at _150873_ (264.978, 155.25)
+   drop/VSS: 3.4857 % (at most 2.4), 24.4 mV at clkbuf_1_1__f_u_lane[1]...gated_clk (13.554, 22.14)
+   power: 112.4 mW on the run test=workload, mode func, corner TT
+
+::
+
+   grid                                   VDD       VSS
+   signoff-k                              5.06 %    9.18 %
+   M8 every 10 um a rail, M9 10 um        2.92 %    3.49 %
+
+Both worst places are the points farthest from a bump of their rail. The
+VDD one lies at the east edge beside the keep-out, where the VDD column
+crosses the keep-out and loses its bumps and the strap east of it has
+none. The VSS one lies at the south-west corner, about 45 um in each axis
+from the nearest VSS bump, since the VSS array has no row along the south
+edge and no column along the west edge. The M7 mesh of the grid stage adds
+M6 and M7 conductance that this trial lacks, so the run's own figure should
+be lower, but likely not below 2.4%. The next step is more upper metal
+where no bump is near: M9 straps about 15 um wide, and M8 straps at their
+2.0 um limit every 3 um, alternating (1.0 um is the wide-metal spacing).
+
 Clock slew at TT
 ----------------
 

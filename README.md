@@ -51,7 +51,7 @@ every figure that rests on their timing is an estimate.
 | SLVT cells | at most 35% | 8.23% on the final netlist | signoff-k, 5bdcc23 |
 | Bank enable, full load / idle | at most 30% / none | 24.14% for every bank / none in 6,000 idle cycles, gate-level activity of the final netlist | signoff-k, 5bdcc23 |
 | Idle and half-rate power over full load | at most 15% and 60% | 6.06% and 57.69% of 70.9 mW standard-cell power at TT on the final netlist with extracted parasitics; `signoff` power 112.45 mW with the SRAMs (an estimate: typical-only SRAM views) | signoff-k, 5bdcc23 |
-| Static IR drop at back-to-back sweeps | 2.4% | VDD 5.06%, VSS 9.18% (missed; an estimate, since the SRAM power is the stated figure), most of it in the upper grid | signoff-k, 5bdcc23 |
+| Static IR drop at back-to-back sweeps | 2.4% | VDD 5.06%, VSS 9.18% with the first grid (missed; an estimate, since the SRAM power is the stated figure); VDD 2.92%, VSS 3.49% with M8 straps every 10 um a rail and 10 um M9 straps on the same routed database (missed, the grid stage's M7 mesh not included) | signoff-k, 5bdcc23; ir-g1, 952f006 |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist (the RTL does not compile in Icarus, see below) | signoff-k, 5bdcc23 |
 | Line and branch coverage | 90% | 98.32% and 96.88% | coverage and mutants, b5c527d |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (the testbench's rounding run and longer core resets) | mutants-r3, 804b9dc |
