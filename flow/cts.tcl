@@ -67,12 +67,7 @@ proc clock_repeaters {reach buffer prefix} {
   set groups 0
   set blocked 0
   foreach net $nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       continue
     }
@@ -256,15 +251,6 @@ foreach pass {1 2} {
 # nearest a set lead ahead of the registers' mean, weighed against distance.
 # The macros' inputs need about 50 ps of hold, and their read data starts
 # the longer paths, so an early clock serves both.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc ungated_tree_nets {block port} {
   set nets {}
   set frontier [list [[$block findBTerm $port] getNet]]

@@ -1,3 +1,12 @@
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # nets across the keep-out
 # a net whose driver and far sinks face each other across the keep-out has
 # no legal pattern route, and the global router takes dozens of slow
@@ -17,12 +26,7 @@ proc detour_keepout {clocks buffer clearance step prefix} {
     if {[$net isSpecial] || [llength [$net getBTerms]] || ([$net getSigType] eq "CLOCK") != $clocks} {
       continue
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       continue
     }
