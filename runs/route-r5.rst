@@ -129,6 +129,36 @@ passes, then hold, setup and hold again. A trial on drt-h's parasitics
    hold after repair       +5.0 ps               -27.9 ps (a few scan paths)
    setup after again                             -34.5 ps, 41 endpoints
 
+Run signoff-m so far
+--------------------
+
+The clean checkout of 952f006 (``git clone`` into a folder of its own,
+empty build folder) ran ``make signoff FLOW_CORES=10 THREADS=6
+SIGNOFF_FLAGS=--record`` from 13:29. Its stages up to the repaired clock
+tree took 31 minutes: placement 1,104 s (45.7% die utilization, as
+before), the tree 145 s and its repair 362 s. The grid stage printed the
+M9 straps, the M7 and M8 mesh and the same 18 VDD and 11 VSS bumps.
+
+The global route then buffered the same 270 nets round the keep-out and 17
+with sinks beside opposite sides, and went on removing overflow for much
+longer than grt-h::
+
+   run          extra iterations                     time
+   grt-h        60, then 28 (one clock NDR dropped)  71 min in all
+   signoff-m    60, then 53, then 35 and more        over 3 h 30 min, unfinished
+
+Each time the router dropped the wider rule of a clock net
+(``clknet_0_u_box_loop.lane[1].add_clk``, then ``clknet_1_1_0_clk``) and
+began again. The region adjustments take 60% of every layer at the
+corners and 40% along the sides, exactly where every detoured net must
+pass, so they appear to have made the overflow harder to remove rather
+than spread it. The stage has no ``-allow_congestion``, so if overflow is
+left after the last iteration the run stops there. Two scratch global
+routes from the same repaired tree were started beside it, with
+``-allow_congestion`` to learn the overflow left: one with 40% at the
+corners only, one with no region adjustments. Their results were not in
+when this record was written.
+
 Mutants
 -------
 

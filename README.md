@@ -76,6 +76,18 @@ clocks behind lane-1 gates are slow at TT; and `scan_in` misses hold in
 the shift mode, since the flow's constraints leave it unbudgeted. Each of
 these needs a change at the grid or placement stage and a full rebuild
 (runs/route-r4.rst says which).
+
+Commit 952f006 makes those changes: a stronger upper grid, clock
+repeaters, less global-route capacity at the keep-out's corners and
+edges, a one-pass first detailed route, and the ECO's repair of `scan_in`
+hold. A `make signoff` from a clean checkout of it (signoff-m) passed
+synthesis, placement and the clock tree, but its global route was still
+removing overflow after 3.5 hours (146 extra iterations against 88 in
+grt-h), so it gives no sign-off result yet; runs/route-r5.rst records it.
+Sign-off's drop check on signoff-k's routed database with the new M8 and
+M9 straps added reads 2.92% and 3.49% (run ir-g1), still over 2.4%. The
+figures in the table stand from signoff-k except where a row names
+another run.
 Runs marked "database not kept" were made on a machine that was replaced
 before their databases could be rebuilt. Every open item stands in
 `signoff/pending` or `tb/pending`.
@@ -107,7 +119,8 @@ signoff-k synthesis to the repaired clock tree took 37 minutes on 8
 threads, global routing 71 minutes, detailed routing 2 h 19 min on 10
 threads (45 GB of memory at its peak), the ECO with its route from the
 guides 3 h 24 min, and finishing, GDS, views and the sign-off run with the
-own checks about 50 minutes. `make grid-estimate` compares variants of
+own checks about 50 minutes. The detailed route before the ECO now stops
+after its first pass, which took 29 minutes in drt-h. `make grid-estimate` compares variants of
 the upper grid by an estimate of their drop (not a sign-off figure).
 
 ## Tools
