@@ -154,10 +154,24 @@ corners and 40% along the sides, exactly where every detoured net must
 pass, so they appear to have made the overflow harder to remove rather
 than spread it. The stage has no ``-allow_congestion``, so if overflow is
 left after the last iteration the run stops there. Two scratch global
-routes from the same repaired tree were started beside it, with
-``-allow_congestion`` to learn the overflow left: one with 40% at the
-corners only, one with no region adjustments. Their results were not in
-when this record was written.
+routes from the same repaired tree were started beside it (3 threads
+each), with ``-allow_congestion`` to learn the overflow left: one with 40%
+at the corners only, one with no region adjustments. After about two hours
+both were still in their first loop of extra iterations, at 75 and 68,
+past the 60 at which grt-h and signoff-m left theirs::
+
+   route (same repaired tree)          extra iterations at 19:28
+   signoff-m, adjustments as committed  218 (third loop)
+   corners 40% only                     75 (first loop)
+   no region adjustments                68 (first loop)
+
+So the region adjustments are not the whole cause. The other changes of
+952f006 that reach the global route are the M7 straps of the mesh (an
+eighth of M7's tracks, and vias down to M6 at every crossing), the 76
+clock repeaters (clock nets routed with the wider rule, which the router
+dropped for two of them), and the detour buffers spread over 16
+positions. None of these routes finished within the working session, and
+which change costs the time is open.
 
 Mutants
 -------
