@@ -148,39 +148,6 @@ proc detour_sides {buffer clearance step prefix} {
   return $detours
 }
 
-# the global router's capacity beside the keep-out
-# Every detoured net turns at a corner of the keep-out, and the wires that
-# pass it run beside its obstruction on every layer. In run eco-k the router
-# left 248 violations, all within 10 um of the keep-out's west corners and
-# most against its obstruction (end-of-line keep-out, spacing and shorts
-# with it on M2 to M6). The global router is given less of each routing
-# layer in a square of corner_reach um outside each corner and a band of
-# edge_reach um along each side, so that it spreads the turns and keeps
-# wires off the edge. Region adjustments are not stored in the database,
-# so every stage that routes globally sets them.
-proc keepout_route_adjustment {layers corner_reach corner_adjustment edge_reach edge_adjustment} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [lmap value [keepout_box $block] {expr {double($value) / $dbu}}] kx0 ky0 kx1 ky1
-  set regions {}
-  foreach x [list $kx0 $kx1] {
-    foreach y [list $ky0 $ky1] {
-      lappend regions [list [expr {$x - $corner_reach}] [expr {$y - $corner_reach}] \
-        [expr {$x + $corner_reach}] [expr {$y + $corner_reach}]] $corner_adjustment
-    }
-  }
-  lappend regions [list [expr {$kx0 - $edge_reach}] $ky0 $kx0 $ky1] $edge_adjustment
-  lappend regions [list $kx1 $ky0 [expr {$kx1 + $edge_reach}] $ky1] $edge_adjustment
-  lappend regions [list $kx0 [expr {$ky0 - $edge_reach}] $kx1 $ky0] $edge_adjustment
-  lappend regions [list $kx0 $ky1 $kx1 [expr {$ky1 + $edge_reach}]] $edge_adjustment
-  foreach {region adjustment} $regions {
-    foreach layer $layers {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-    }
-  }
-  return [expr {[llength $regions] / 2}]
-}
-
 # the global router's capacity, set by every stage that routes globally
 # M2 carries the cells' pin access, and in run drt-f most detailed-route
 # violations were there (15,867 of 53,102 end-of-line keep-out on M2 after
@@ -190,15 +157,16 @@ proc keepout_route_adjustment {layers corner_reach corner_adjustment edge_reach 
 # slack with global-route parasitics rose from -317.5 to -238.7 ps (setup)
 # and -99.0 to -76.0 ps (hold); runs record route-r3. Until run eco-k the
 # ECO's incremental global route ran without these adjustments.
+#
+# There are no region adjustments beside the keep-out. Commit 015d736 gave
+# the router 60% less at the keep-out's corners and 40% less along its
+# sides, in regions that overlapped the keep-out's gcells; there the
+# router's capacity, already zero, underflowed (GRT-0114 "Underflow in
+# reduce: cap, reducedCap: 0, 65533", 634 times) and the derated resources
+# came out 8 to 12 times the original on every layer. Run signoff-m's
+# global route then did not converge in 3.5 hours (runs record route-r6).
 proc route_adjustments {} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4-$::max_routing_layer 0.2
-  set layers {}
-  for {set i [string range $::min_routing_layer 1 end]} {$i <= [string range $::max_routing_layer 1 end]} {incr i} {
-    lappend layers M$i
-  }
-  set regions [keepout_route_adjustment $layers \
-    $::keepout_corner_reach $::keepout_corner_adjustment $::keepout_edge_reach $::keepout_edge_adjustment]
-  puts "route_adjustments: $regions regions beside the keep-out"
 }

@@ -21,9 +21,11 @@ if {![grt::have_routes]} {
 # found as many violations as a route from scratch (34,868 at 80%, runs
 # record route-r3), so keeping the old wires saved no time.
 #
-# 12 iterations: in run drt-h the ninth left 10 violations, and each later
-# one takes a few minutes; what is left stands in the DRC report and the
-# decks' result.
+# Iterations 0 to 8: in run eco-k they took 2 h 33 min of 3 h 17 min and
+# left 356 violations, the four after them 248 (runs record route-r4); the
+# shorter route lets a make signoff from a clean checkout finish within a
+# working session. What is left stands in the DRC report and in sign-off's
+# routing and lvs checks.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -38,7 +40,7 @@ puts "eco_route: $destroyed net wires destroyed, routed again from the guides"
 
 detailed_route \
   -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt \
-  -droute_end_iter 12 -drc_report_iter_step 4 -verbose 1
+  -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
 
 # asap7's technology has no antenna rules, so this finds nothing by design
 check_antennas -report_file $::env(FLOW_BUILD)/reports/eco_antennas.rpt

@@ -22,8 +22,22 @@ detailed_placement
 global_connect
 
 pin_access
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $::env(FLOW_BUILD)/reports/global_route_congestion.rpt
+# Overflow left after the last iteration does not stop the flow: the guides
+# are kept, the congestion report lists each overflowed gcell, and the
+# detailed route and sign-off's routing check show what it costs. The
+# stage prints the report's marker count, so that its log states it.
+set congestion $::env(FLOW_BUILD)/reports/global_route_congestion.rpt
+file delete -force $congestion
+global_route -congestion_iterations 100 -verbose -allow_congestion \
+  -congestion_report_file $congestion
+if {[file exists $congestion]} {
+  set stream [open $congestion]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  puts "global_route: $markers congestion markers in $congestion"
+} else {
+  puts "global_route: no congestion report written, no overflow left"
+}
 
 # Timing is not repaired here. With global-route parasitics every change is
 # routed again incrementally, and on this design the hold repair ran for

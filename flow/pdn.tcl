@@ -114,8 +114,8 @@ foreach {layer strap} $lower_straps {
 # nearest M9 strap of each rail is widened, as far as it stays clear of the
 # keep-out, to carry the current of the cut straps round it, and a rail with
 # no strap on that side gets one halfway to the next strap, as wide as the
-# room allows. M8 and M7 form a mesh of straps every mesh_step um,
-# alternating rails and in step with the bump rows and columns, which
+# room allows. M7 and M8 form meshes of straps, alternating rails, every
+# m7_mesh_step and m8_mesh_step um from the first bump column and row, which
 # pdngen cuts at the keep-out; every strap of M8 is at its layer's widest.
 proc beside {straps net side edge limit wide clearance} {
   set nearest ""
@@ -181,20 +181,20 @@ foreach strap $straps {
 # the mesh: from the first bump column or row (a VDD one), back by whole
 # steps to the first strap that fits inside the core, then a pair of rails
 # every two steps
-foreach {layer first origin end width} [list \
-    M7 [lindex $columns 0] $core_left $core_right $m7_strap_width \
-    M8 [lindex $rows 0] $core_bottom $core_top $m8_strap_width] {
+foreach {layer first origin end width step} [list \
+    M7 [lindex $columns 0] $core_left $core_right $m7_strap_width $m7_mesh_step \
+    M8 [lindex $rows 0] $core_bottom $core_top $m8_strap_width $m8_mesh_step] {
   set position $first
   set nets {VDD VSS}
-  while {$position - $mesh_step - $width / 2 >= $origin} {
-    set position [expr {$position - $mesh_step}]
+  while {$position - $step - $width / 2 >= $origin} {
+    set position [expr {$position - $step}]
     set nets [lreverse $nets]
   }
   add_pdn_stripe -grid core -layer $layer -nets $nets -width $width \
-    -spacing [expr {$mesh_step - $width}] -pitch [expr {2 * $mesh_step}] \
+    -spacing [expr {$step - $width}] -pitch [expr {2 * $step}] \
     -offset [expr {$position - $origin}]
-  puts [format "pdn: %s mesh from %.3f (%s), %.3f um wide, a rail every %.1f um" \
-    $layer $position [lindex $nets 0] $width [expr {2 * $mesh_step}]]
+  puts [format "pdn: %s mesh from %.3f (%s), %.3f um wide, a rail every %.2f um" \
+    $layer $position [lindex $nets 0] $width [expr {2 * $step}]]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

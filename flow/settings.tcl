@@ -49,15 +49,22 @@ set bump_size 16.0
 # ohm a square on M6 to M9, so the upper grid is sized by its squares: in
 # run signoff-k the grid of 1.6 um M8 and M9 straps and 0.544 um M7 straps,
 # one of each per rail every 50 um, dropped 5.06% (VDD) and 9.18% (VSS),
-# 25 to 40 mV even under the bumps. M9 carries no signal and has no width
-# limit, so its straps under the bump columns are 10 um wide. M8 (at most
-# 2.0 um wide) and M7 (at most 0.544 um, and a signal layer too) get a
-# strap of each rail every 10 um, so that current runs at most 5 um along
-# M6 and M7 before it climbs. Runs record route-r5.
-set strap_width 10.0
-set keepout_strap_width {M9 12.0}
+# 25 to 40 mV even under the bumps. With M8 straps of 2.0 um every 10 um a
+# rail and M9 straps of 10 um on that routed database (run ir-g1) the drop
+# was 2.92% and 3.49%, worst where no bump of the rail is near. M9 carries
+# no signal and has no width limit, so its straps under the bump columns
+# are 15 um wide, leaving 10 um between columns. M8 carries no signal
+# either: its straps are at the layer's widest, 2.0 um, with the 1.0 um
+# that the kit's spacing rule asks between wide straps (a strap every
+# 3.125 um, eight to a bump row pitch, so a rail every 6.25 um). M7 is a
+# signal layer: its 0.544 um straps come one of each rail every 10 um, so
+# that current runs at most 5 um along M6 and M7 before it climbs. Runs
+# records route-r5 and route-r6.
+set strap_width 15.0
+set keepout_strap_width {M9 15.0}
 set keepout_strap_clearance 1.0
-set mesh_step 5.0
+set m7_mesh_step 5.0
+set m8_mesh_step 3.125
 set m8_strap_width 2.0
 set m7_strap_width 0.544
 
@@ -79,13 +86,10 @@ set routing_adjustment 0.25
 set detour_buffer BUFx4_ASAP7_75t_L
 set detour_clearance 3.0
 set detour_step 1.5
-set detour_positions 16
-# the global router gets this share less of each layer within this reach of
-# the keep-out's corners and edges
-set keepout_corner_reach 6.0
-set keepout_corner_adjustment 0.6
-set keepout_edge_reach 1.5
-set keepout_edge_adjustment 0.4
+# Detour buffers step over 8 positions from each corner. With 16 (commit
+# 015d736), each extra iteration of the global route took about three times
+# as long on the same repaired tree (runs record route-r6).
+set detour_positions 8
 set supply_layers {M8 M9}
 
 # clock tree and repair
