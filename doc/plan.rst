@@ -334,13 +334,16 @@ cells ring the keep-out to damp the supply there.
 The straps are sized by their squares, since the kit gives M6 to M9 a
 sheet resistance of 0.38 to 0.40 ohm a square. At 112 mW the cells draw
 about 3.2 uA for each square micron of the die. M9 carries no signals and
-has no width limit, so its straps are 10 um wide (12 um beside the
-keep-out), 5 squares between bumps 50 um apart. M8 may be at most 2.0 um
-wide and M7 at most 0.544 um, so each layer has a strap of each rail every
-10 um, alternating with 5 um between them. Current then runs at most 5 um
-along an M6 or M7 strap before it climbs, where the first grid (one M7 and
-one M8 strap per rail every 50 um) let it run 25 um. The M7 straps take
-about an eighth of M7's tracks, of which the global route used 6.4%.
+has no width limit, so its straps are 15 um wide, 3.3 squares between
+bumps 50 um apart, with 10 um between the columns. M8 carries no signals
+either: its straps are at the layer's widest, 2.0 um, with the 1.0 um that
+the kit asks between wide straps, one every 3.125 um, so that each rail
+has a strap every 6.25 um. M7 is a signal layer and may be at most 0.544 um
+wide; it has a strap of each rail every 10 um, alternating with 5 um
+between them. Current then runs at most 5 um along an M6 or M7 strap before
+it climbs, where the first grid (one M7 and one M8 strap per rail every 50
+um) let it run 25 um. The M7 straps take about an eighth of M7's tracks, of
+which the global route used 6.4%.
 
 Static IR drop must stay within 3% per rail at 1.25 times the power of
 back-to-back sweeps. Static drop is linear in current, so the limit at the
@@ -414,10 +417,12 @@ overflow in a scratch run, runs record route-r2); the global route still
 iterates for over an hour with it (runs record route-r3). The global
 router reserves half of M2's capacity, 35% of M3's and 20% above, since M2
 carries the cells' pin access and held most of the detailed router's
-violations with a flat 25% (runs record route-r3). It gets 60% less of
-every layer within 6 um of the keep-out's corners and 40% less in a 1.5 um
-band along its sides, where the ECO's route had left all of its
-violations against the keep-out's obstruction (runs record route-r4). Global
+violations with a flat 25% (runs record route-r3). It gets no region
+adjustment beside the keep-out: regions that overlap the keep-out's gcells
+underflow the router's capacity there, which is already zero, and multiply
+its resources instead of cutting them (runs record route-r6). The detour
+buffers step over eight positions from each corner; sixteen made each of
+the router's extra iterations about three times as slow. Global
 routing is followed by detailed routing and an ECO stage that repairs setup
 and hold with extracted parasitics; repair on global-route parasitics was
 dropped, since it routes every change again and did not finish its hold

@@ -292,6 +292,26 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - drop VDD 2.92%, VSS 3.49% at 112.4 mW
      - 50,583
      - route-r5
+   * - grt-x (base, nom7, pos8, oldlike, fixreg)
+     - 87ea287, scratch copies of the global route stage
+     - global route variants on one repaired tree: the region adjustments underflow the router's capacity (1,202 warnings), 8 detour positions iterate about three times faster than 16, the M7 straps change nothing; none converged within 100 extra iterations
+     - 
+     - 
+     - 
+     - not converged
+     - 
+     - 50,583
+     - route-r6
+   * - grt-q
+     - settings of da49e43 on the tree of 87ea287
+     - global route with 3 extra iterations, for the congestion map and port skew with its parasitics (+74.7 ps)
+     - 
+     - 
+     - 
+     - 421
+     - 
+     - 50,583
+     - route-r6
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and

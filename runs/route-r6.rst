@@ -1,0 +1,150 @@
+Route r6: the region adjustments' underflow, the detour spread and a denser upper grid
+=====================================================================================
+
+This record follows route-r5. The machine of signoff-m was replaced, so
+its build folder is lost; run signoff-m gave no result past its global
+route.
+
+Scratch global routes on one repaired tree (runs grt-x)
+--------------------------------------------------------
+
+A build of commit 87ea287 (the flow of 952f006; 99edaa8 only moved a
+procedure) ran ``make cts FLOW_CORES=12`` into an empty build folder. Its
+tree stage printed the same lines as signoff-m (72 far sink groups with 76
+buffers, subtree means 389.0 to 491.9 ps before balance, port registers
+within 25.0 ps). From its ``cts_repair.odb`` a scratch copy of the global
+route stage (not part of the flow: pin access, the keep-out's detour
+buffers, then ``global_route -allow_congestion`` with 100 extra
+iterations, 3 threads each, all started at 21:08) ran these variants side
+by side:
+
+========  ===================================================  ==========  =====================
+run       change from 87ea287's global route stage              underflow   extra iterations
+                                                                warnings    by 21:48 / by 22:55
+========  ===================================================  ==========  =====================
+base      none                                                  1,202       22 / stopped at 21:48
+nom7      M7 straps and V6, V7 vias taken out of the database   1,202       22 / stopped at 21:48
+pos8      detour buffers over 8 positions, not 16               1,202       69 / 101 at 22:22,
+                                                                            clock NDRs dropped
+oldlike   no region adjustments, no M7 straps, 8 positions      0           34 / 104, a clock NDR
+                                                                            dropped
+========  ===================================================  ==========  =====================
+
+Every run with the keep-out's region adjustments of commit 015d736 printed
+the router's warnings GRT-0113 and GRT-0114 (1,202 of them), for instance::
+
+   [WARNING GRT-0114] Underflow in reduce: cap, reducedCap: 0, 65533
+
+and its resources came out larger than the layers' own::
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   M2         Horizontal    1336163      12814675          -859.07%
+   M3         Vertical      1782934      15110200          -747.49%
+   M7         Vertical      1100516      14336215          -1202.68%
+
+The regions overlap the keep-out's gcells, whose capacity is already zero,
+and the router's reduction wraps there to about 65,535 tracks an edge. So
+the adjustments that were meant to take capacity away beside the keep-out
+gave the router almost unlimited capacity at its corners and edges. This
+was true of signoff-m and of both scratch routes of route-r5 that kept a
+region (corners 40%); the one without regions there had 16 detour
+positions. Without regions (oldlike) the resources are as in grt-h (M2
+52.4% reduced, M3 38.1%, M4 to M7 22 to 26%).
+
+A trial with the regions clipped 1 um clear of the keep-out (fixreg) still
+printed 12 underflow warnings, and M6 came out 24% over its own resources,
+so clipping is no remedy. The flow now sets no region adjustments
+(commit da49e43).
+
+The detour buffers' spread cost time of its own: with 8 positions, pos8
+ran 69 extra iterations in the time that base ran 22, both with the same
+regions; taking the M7 straps out (nom7) changed nothing. The detour
+buffers step over 8 positions again (da49e43).
+
+Neither change alone makes the route converge: oldlike, with neither and
+with no M7 straps, was past 100 extra iterations at 22:55 and had begun
+dropping clock nets' wider rules.
+
+Where the overflow is (run grt-q)
+----------------------------------
+
+The settings of da49e43 (no regions, 8 positions, the M7 mesh) with only
+3 extra iterations (the same scratch stage, 4 threads, 250 s of routing)
+end with this congestion::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              636295        345649           54.32%             3 /  0 / 113
+   M3             1103225        506003           45.87%             0 /  5 / 118
+   M4             1023291        475646           46.48%             3 /  0 / 85
+   M5             1062484        240974           22.68%             0 /  3 / 48
+   M6              840144        262739           31.27%             3 /  0 / 44
+   M7              846938         48061            5.67%             0 /  1 / 13
+   Total          5512377       1879072           34.09%             9 /  9 / 421
+
+The congestion report's markers, summed by 10 um tile, put 304 of 393
+units of overflow in the 20 um square from (150, 80) to (170, 100), at the
+keep-out's south-west corner (151.7, 85.6), and 258 of them on gcells of
+zero capacity inside the keep-out.
+They belong to about 15 nets that join the south and west sides: for
+instance ``_059827_``, driven at (175.8, 82.5) below the keep-out, with
+its sink at (149.9, 107.3) beside its west side. Such a net faces no
+opposite side, so it gets no detour buffer, and with the corner's gcells
+full (capacity 22, usage 26 at the corner itself) the router cuts the
+corner through the obstruction instead. The corner is where route-r4
+found eco-k's last violations too. A placement with soft blockages at
+the four corners during global placement (scratch copy of the placement
+stage, run grt-s) was started to see whether fewer cells there let the
+router go round.
+
+Port skew with global-route parasitics
+--------------------------------------
+
+``scripts/port_skew.tcl`` with ``estimate_parasitics -global_routing`` in
+place of placement parasitics (a scratch copy) on grt-q's database::
+
+   clk: 15312 flops, insertion delay min 401.0, mean 451.6, max 553.1 ps at ss
+   outside: u_out_buffer.out_valid_q$_SDFF_PP0_/CLK (clk) at +74.6 ps from the clk mean, ports out_ready out_valid
+   FIGURE port_skew_clk_ss_ps 74.7
+   FIGURE port_skew_reg_clk_ss_ps -6.4
+
+The same 14 ``u_out_buffer`` flops as in signoff-k are late, although the
+tree stage put every port register within 25.0 ps by placement
+parasitics. Their leaf buffer ``clkbuf_leaf_60_clk_regs`` (at 254.7, 98.0)
+hangs on ``clknet_3_5_0_clk_regs``, which the builder drives from (165.2,
+83.4), below the keep-out's south-west corner, to seven leaf buffers up to
+95 um east and round the south-east corner. That net has no repeater,
+since the tree stage's repeaters serve only registers, gates and macros,
+not the builder's own buffers, and the leaf's stage takes 120.6 ps
+against 50 to 90 ps for the others. Repeaters on the builder's long nets
+are the next change to the tree stage; it was not made here.
+
+The upper grid
+--------------
+
+Commit da49e43 widens the M9 straps to 15 um (10 um between columns) and
+draws the M8 straps, 2.0 um wide, every 3.125 um, with the kit's 1.0 um
+spacing between wide straps (M8.S.8), so that each rail has an M8 strap
+every 6.25 um instead of every 10 um. Its grid stage prints::
+
+   pdn: M9 VDD strap at 220.556, 15.0 um wide
+   pdn: M9 VSS strap at 245.556, 15.0 um wide
+   pdn: M9 VDD strap at 234.642, 4.8 um wide
+   pdn: M7 mesh from 5.556 (VSS), 0.544 um wide, a rail every 10.00 um
+   pdn: M8 mesh from 4.415 (VSS), 2.000 um wide, a rail every 6.25 um
+
+The VDD strap east of the keep-out, which has no bump, is narrower than
+before (4.8 um against 7.3 um), since the VSS strap beside it is wider. No
+drop figure of this grid exists yet: sign-off's drop check needs the
+routed database.
+
+Run signoff-n
+-------------
+
+A clean clone of da49e43 (``git clone`` into a folder of its own, empty
+build folder) runs ``make signoff FLOW_CORES=10 THREADS=6
+SIGNOFF_FLAGS=--record`` from 21:49. Its stages up to the repaired tree
+took 36 minutes (placement 1,402 s beside the scratch routes, the tree
+188 s, its repair 479 s, ending at setup -19.0 ps and hold -0.5 ps with
+placement parasitics) and printed the same tree lines as the scratch
+build. The global route buffered the same 270 nets round the keep-out and
+17 with sinks beside opposite sides.
