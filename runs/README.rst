@@ -312,6 +312,26 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 
      - 50,583
      - route-r6
+   * - grt-s, grt-a, grt-r
+     - scratch copies of the placement, global route and tree stages on the build of 87ea287
+     - soft placement blockages at the keep-out's corners (overflow 361 after 3 extra iterations), corner buffers on 763 nets (506), repeaters on the builder's long clock nets (409; port skew +95.1 ps); none taken into the flow
+     - 
+     - 
+     - 
+     - 361 / 506 / 409
+     - 
+     - 50,583
+     - route-r6
+   * - signoff-n
+     - da49e43, clean clone
+     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow; later stages running at the time of writing
+     - −289.1 (global-route parasitics, no repair)
+     - 
+     - −130.9
+     - 0
+     - 
+     - 50,583
+     - route-r6
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and

@@ -61,9 +61,11 @@ ran 69 extra iterations in the time that base ran 22, both with the same
 regions; taking the M7 straps out (nom7) changed nothing. The detour
 buffers step over 8 positions again (da49e43).
 
-Neither change alone makes the route converge: oldlike, with neither and
-with no M7 straps, was past 100 extra iterations at 22:55 and had begun
-dropping clock nets' wider rules.
+Even with both changes the route needs about 100 extra iterations:
+oldlike, with no M7 straps either, was past 100 at 22:55 and had begun
+dropping clock nets' wider rules, and run signoff-n's route with the
+settings of da49e43 ended without overflow after 99 and one dropped rule
+(below).
 
 Where the overflow is (run grt-q)
 ----------------------------------
@@ -93,8 +95,22 @@ full (capacity 22, usage 26 at the corner itself) the router cuts the
 corner through the obstruction instead. The corner is where route-r4
 found eco-k's last violations too. A placement with soft blockages at
 the four corners during global placement (scratch copy of the placement
-stage, run grt-s) was started to see whether fewer cells there let the
-router go round.
+stage, run grt-s) and a detour of every net from one side to an adjacent
+one (run grt-a) were tried the same way, with 3 extra iterations::
+
+   run     change                                           overflow   report units:    square at the
+                                                                       zero capacity    south-west corner
+   grt-q   none (da49e43's settings)                        421        258              304
+   grt-s   soft placement blockages at the four corners,    361        278              161
+           an 8 um square and 3 um bands along each side
+   grt-a   a buffer outside the corner for each net with    506
+           sinks beside a side adjacent to its driver's
+           (763 nets)
+
+The soft blockages halve the overflow at the south-west corner, but more
+of the rest runs through the keep-out elsewhere, and 763 more corner
+buffers add overflow. Neither is taken into the flow. The full global
+route of run signoff-n (below) removed all of it with more iterations.
 
 Port skew with global-route parasitics
 --------------------------------------
@@ -115,8 +131,21 @@ hangs on ``clknet_3_5_0_clk_regs``, which the builder drives from (165.2,
 95 um east and round the south-east corner. That net has no repeater,
 since the tree stage's repeaters serve only registers, gates and macros,
 not the builder's own buffers, and the leaf's stage takes 120.6 ps
-against 50 to 90 ps for the others. Repeaters on the builder's long nets
-are the next change to the tree stage; it was not made here.
+against 50 to 90 ps for the others. By both estimates on the same
+database (a scratch probe, SS), the wire from ``clkbuf_3_5_0_clk_regs`` to
+that leaf takes 28.6 ps with placement parasitics, which the tree stage
+balances with, and 76.4 ps with global-route parasitics, with a slew of
+230.4 ps at the leaf's input against 92.3 ps. The tree stage balances on
+an estimate that reads long clock wires too fast.
+
+A trial of the tree stage with repeaters on the builder's own long nets as
+well (run grt-r: 112 groups with 117 buffers, then the same scratch
+global route) made the port skew worse, +95.1 ps, since every repeater
+adds its own delay; the worst clock-pin slew at TT with global-route
+parasitics fell only from 119.3 ps (177 pins over 60 ps, the committed
+tree) to 109.5 ps (164 pins). It is not taken into the flow. The clock
+slew figures are those of a scratch probe, not sign-off's; signoff-k's
+check read 342.9 ps on 352 pins before the tree stage's repeaters.
 
 The upper grid
 --------------
@@ -147,4 +176,21 @@ took 36 minutes (placement 1,402 s beside the scratch routes, the tree
 188 s, its repair 479 s, ending at setup -19.0 ps and hold -0.5 ps with
 placement parasitics) and printed the same tree lines as the scratch
 build. The global route buffered the same 270 nets round the keep-out and
-17 with sinks beside opposite sides.
+17 with sinks beside opposite sides, and after 99 extra iterations and
+one clock net's wider rule dropped, it ended with no overflow in 5,439 s
+(pin access and detours included)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              636295        369203           58.02%             0 /  0 /  0
+   M3             1103225        520355           47.17%             0 /  0 /  0
+   M4             1023291        471115           46.04%             0 /  0 /  0
+   M5             1062484        271687           25.57%             0 /  0 /  0
+   M6              840144        261795           31.16%             0 /  0 /  0
+   M7              845282         61070            7.22%             0 /  0 /  0
+   Total wirelength: 1390595 um
+   global_route: no congestion report written, no overflow left
+   worst slack max -289.14
+   worst slack min -130.86
+
+The slack is with global-route parasitics and before any repair (grt-h:
+-238.7 and -76.0 ps).

@@ -37,7 +37,7 @@ every figure that rests on their timing is an estimate.
 | Port skew on the final database (own script, extracted parasitics) | 30 ps from the clock's mean | `clk` +88.4 ps at SS and +76.8 ps at FF (the same 14 `u_out_buffer` flops, missed); `reg_clk` −5.3 ps; `signoff` clocks: +88.4 / +81.3 / +76.8 ps at SS / TT / FF against 45.45 ps | signoff-k, 5bdcc23 |
 | Insertion delay on the final database, `clk` / `reg_clk` at SS | — | 367.3 to 523.7 ps, mean 429.2 / 129.3 to 138.7 ps | signoff-k, 5bdcc23 |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 (15,401 flops) on the final netlist, 850 s; the selftest's crossed chains fail | signoff-k, 5bdcc23 |
-| Global route overflow | none | 0, after 71 minutes of iterations with half of M2 and 35% of M3 reserved; worst slack with its parasitics −238.7 ps setup, −76.0 ps hold, no repair (grt-f: −317.5 and −99.0); with the settings of da49e43, 421 after 3 extra iterations, 304 of 393 report units at the keep-out's south-west corner | grt-h, 84c3c89; grt-q, da49e43 settings on the tree of 87ea287 |
+| Global route overflow | none | 0, after 71 minutes of iterations with half of M2 and 35% of M3 reserved; worst slack with its parasitics −238.7 ps setup, −76.0 ps hold, no repair (grt-f: −317.5 and −99.0); with the settings of da49e43, 421 after 3 extra iterations, 304 of 393 report units at the keep-out's south-west corner, and 0 after 99 (5,439 s), worst slack with its parasitics −289.1 ps setup, −130.9 ps hold, no repair | grt-h, 84c3c89; grt-q, da49e43 settings on the tree of 87ea287; signoff-n, da49e43 |
 | Detailed route | no violation | drt-h: 10 router violations after 9 iterations (2 h 19 min on 10 threads). After the ECO, every wire routed again: 248 left after 13 iterations (3 h 17 min), all at the keep-out's west corners, 1,101,758 um; no antenna violation (the kit has no antenna rules) | drt-h, 84c3c89; eco-k, f3aad44 |
 | Setup and hold after routing, extracted parasitics | WNS 0 | before the ECO −323.7 ps setup, −80.1 ps hold; after its repair −73.0 ps setup (414 endpoints), +5.0 ps hold, before the ECO's routing | eco-h, 4509fb5; the same repair in eco-k, f3aad44 |
 | Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | FAIL: 20 checks pass; routing (25 rule items, 63 shorts) and lvs (27 shorts) at the keep-out's south-west corner; ir; slack (setup −146.5 ps, 507 endpoints; hold −34.0 ps on `scan_in`); clocks (port skew, clock slew at TT up to 342.9 ps on 352 pins); electrical (165 slew pins at SS); sdc (scan port budgets in func, since mended: partial-k); drc passes on 108 of 540 windows; mutants open | signoff-k, 5bdcc23; partial-k |
@@ -97,7 +97,10 @@ global route of that commit with 3 extra iterations leaves 421 overflow,
 mostly at the keep-out's south-west corner and through its obstruction
 (run grt-q), and with its parasitics the 14 `u_out_buffer` port flops are
 still +74.7 ps late. A `make signoff` from a clean checkout of da49e43
-(signoff-n) started at 21:49.
+(signoff-n) passed synthesis to the repaired tree in 36 minutes, and its
+global route removed every overflow after 99 extra iterations (5,439 s
+with pin access); its later stages were still running when this was
+written.
 Sign-off's drop check on signoff-k's routed database with the new M8 and
 M9 straps added reads 2.92% and 3.49% (run ir-g1), still over 2.4%. The
 figures in the table stand from signoff-k except where a row names
