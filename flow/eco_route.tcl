@@ -21,11 +21,14 @@ if {![grt::have_routes]} {
 # found as many violations as a route from scratch (34,868 at 80%, runs
 # record route-r3), so keeping the old wires saved no time.
 #
-# Iterations 0 to 8: in run eco-k they took 2 h 33 min of 3 h 17 min and
-# left 356 violations, the four after them 248 (runs record route-r4); the
-# shorter route lets a make signoff from a clean checkout finish within a
-# working session. What is left stands in the DRC report and in sign-off's
-# routing and lvs checks.
+# Iterations 0 to ECO_ROUTE_END_ITER (8 unless make is told otherwise): in
+# run eco-k iterations 0 to 8 took 2 h 33 min of 3 h 17 min and left 356
+# violations, the four after them 248, and iterations 0 to 2 took 1 h 43
+# min and left 6,534 (runs record route-r4). What is left stands in the
+# DRC report and in sign-off's routing and lvs checks.
+if {![info exists ::env(ECO_ROUTE_END_ITER)] || ![string is integer -strict $::env(ECO_ROUTE_END_ITER)]} {
+  error "eco_route: ECO_ROUTE_END_ITER must be an iteration number"
+}
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -40,7 +43,7 @@ puts "eco_route: $destroyed net wires destroyed, routed again from the guides"
 
 detailed_route \
   -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt \
-  -droute_end_iter 8 -drc_report_iter_step 4 -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_END_ITER) -drc_report_iter_step 4 -verbose 1
 
 # asap7's technology has no antenna rules, so this finds nothing by design
 check_antennas -report_file $::env(FLOW_BUILD)/reports/eco_antennas.rpt

@@ -36,6 +36,15 @@ $(HASH)/synth.sha: FORCE
 $(HASH)/%.sha: FORCE
 	$(call hash_stamp,flow/$*.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl constraints/func.sdc)
 
+# the ECO route's last iteration (the router's -droute_end_iter; it runs
+# iterations 0 to this) is given on make's command line when a run must fit
+# a time budget, and is part of the stage's stamp
+ECO_ROUTE_END_ITER ?= 8
+$(HASH)/eco_route.sha: FORCE
+	@mkdir -p $(HASH); { sha256sum flow/eco_route.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl \
+	  constraints/func.sdc; echo "ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)"; } > $@.new; \
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # own stages
 # $(call stage,script,log[,environment])
 stage = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/selftest; \
@@ -122,7 +131,7 @@ $(FLOW_BUILD)/eco_repair.odb: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detai
 	$(call stage,flow/eco.tcl,eco,$(TWO_CORNERS))
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repair.odb $(HASH)/eco_route.sha
-	$(call stage,flow/eco_route.tcl,eco_route,$(TWO_CORNERS))
+	$(call stage,flow/eco_route.tcl,eco_route,$(TWO_CORNERS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER))
 
 finish: $(FLOW_BUILD)/final.odb
 

@@ -135,8 +135,20 @@ against 50 to 90 ps for the others. By both estimates on the same
 database (a scratch probe, SS), the wire from ``clkbuf_3_5_0_clk_regs`` to
 that leaf takes 28.6 ps with placement parasitics, which the tree stage
 balances with, and 76.4 ps with global-route parasitics, with a slew of
-230.4 ps at the leaf's input against 92.3 ps. The tree stage balances on
-an estimate that reads long clock wires too fast.
+230.4 ps at the leaf's input against 92.3 ps. Over all 18,278 driver to
+sink wires of the clock nets (the same probe) the two estimates mostly
+agree, so the error lies in a few nets that the global route bends round
+the keep-out::
+
+   driver to sink   wires    median delay, placement / global route   difference, median / 90th percentile
+   0 to 10 um       14,006    0.4 / 0.9 ps                              0.5 / 1.1 ps
+   10 to 25 um       2,806    3.0 / 4.3 ps                              1.2 / 2.5 ps
+   25 to 50 um       1,291    8.4 / 10.1 ps                             1.4 / 10.0 ps
+   50 to 80 um         151   15.2 / 16.9 ps                             2.1 / 8.7 ps
+   80 um and more       24   24.1 / 27.3 ps                             6.0 / 47.7 ps
+
+A better wire setting for the tree stage would not mend those nets; the
+port registers need balancing on routed parasitics.
 
 A trial of the tree stage with repeaters on the builder's own long nets as
 well (run grt-r: 112 groups with 117 buffers, then the same scratch

@@ -137,7 +137,10 @@ threads, global routing 71 minutes, detailed routing 2 h 19 min on 10
 threads (45 GB of memory at its peak), the ECO with its route from the
 guides 3 h 24 min, and finishing, GDS, views and the sign-off run with the
 own checks about 50 minutes. The detailed route before the ECO now stops
-after its first pass, which took 29 minutes in drt-h. `make grid-estimate` compares variants of
+after its first pass, which took 29 minutes in drt-h, and the global
+route of signoff-n took 91 minutes. `ECO_ROUTE_END_ITER` (default 8) sets
+the ECO route's last iteration, for a run that must fit a working session.
+`make grid-estimate` compares variants of
 the upper grid by an estimate of their drop (not a sign-off figure).
 
 ## Tools
