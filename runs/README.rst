@@ -324,11 +324,21 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - route-r6
    * - signoff-n
      - da49e43, clean clone
-     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow; later stages running at the time of writing
+     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow, first detailed route 2,313 s (30,187 violations after its one pass), ECO setup −296.1 to −119.8 ps; restarted at 7aff7d0 with ``ECO_ROUTE_END_ITER=3``; later stages running at the time of writing
      - −289.1 (global-route parasitics, no repair)
      - 
      - −130.9
      - 0
+     - 
+     - 50,583
+     - route-r6
+   * - ir-n
+     - da49e43 (signoff-n's first detailed route)
+     - ``signoff run --only power,ir,clocks,electrical`` on ``detail_route.odb`` before the ECO: power 112.65 mW, drop VDD 1.57%, VSS 1.72% (met), port skew +103.8 ps at SS, clock slew at TT 155.3 ps on 154 pins
+     - 
+     - 
+     - 
+     - 
      - 
      - 50,583
      - route-r6
@@ -340,6 +350,9 @@ hold repair deal with. The layout picture ``place.png`` is the placed database o
 ``make picture`` recipe run by hand on that database).
 The picture ``route.png`` is the routed database after the ECO, run eco-k
 (scripts f3aad44), drawn by ``flow/picture.tcl`` with
-``PICTURE_ODB=build/flow/eco.odb``. Rows eco-k, signoff-k and partial-k
+``PICTURE_ODB=build/flow/eco.odb``. The picture ``route-n.png`` is the
+first detailed route of run signoff-n (commit da49e43, before its ECO),
+drawn the same way from that run's ``detail_route.odb``; its 15 um M9
+straps cover most of the die. Rows eco-k, signoff-k and partial-k
 give sign-off's timing (extracted, SS to FF, worst of both modes) where
 sign-off ran.

@@ -206,3 +206,47 @@ one clock net's wider rule dropped, it ended with no overflow in 5,439 s
 
 The slack is with global-route parasitics and before any repair (grt-h:
 -238.7 and -76.0 ps).
+
+The first detailed route (one pass, 10 threads) took 2,313 s with 43.7 GB
+at its peak, and ended its pass with 30,187 violations and 1,125,030 um of
+wire (drt-h: 29,234 after its first pass). At that point the run was
+stopped, its clone advanced to commit 7aff7d0, which makes the ECO route's
+last iteration a make variable and changes no other stage's stamp, and
+``make signoff FLOW_CORES=10 THREADS=6 SIGNOFF_FLAGS=--record
+ECO_ROUTE_END_ITER=3`` started again at 00:37, so that the run can reach
+sign-off within the session: make kept every stage up to the detailed
+route and went on with the extraction (72 s) and the ECO. Iterations 0 to
+3 left 944 violations in eco-k, against 356 after iteration 8.
+
+The ECO stage (781 s) read setup -296.1 ps and hold -145.8 ps on the
+first route's extracted parasitics. Setup repair (400 passes) reached
+-165.2 ps, hold repair inserted 4,761 buffers (hold +5.0 ps), setup again
+reached -119.8 ps with 435 endpoints failing, and a last hold pass
+inserted 22 buffers: 8,821 new, moved or resized cells and 14,098 nets
+changed. Its route from the guides destroyed 127,839 net wires.
+
+Sign-off's checks on the first detailed route (run ir-n)
+--------------------------------------------------------
+
+While the ECO ran, ``signoff run --only power,ir,clocks,electrical -j 4``
+read signoff-n's ``detail_route.odb`` (the first route, before the ECO)
+through a copy of the configuration that differs only in ``[files]`` and
+``name``, kept in the build folder and not committed::
+
+   PASS  power        112.65 mW
+   FAIL  ir           2 of 3 items passed: nothing fails under the pending row pme_engine:ir
+                      (the drop logs: VDD 1.57 %, 11.0 mV; VSS 1.72 %, 12.0 mV; at most 2.4 %)
+   OPEN  clocks       port_skew/func/SS/clk: 0.10375 ns (at most 0.04545), u_out_buffer.write_pointer[0]$_SDFFE_PP0P_/CLK; 14 of 345 port registers over
+                      port_skew TT 92.9 ps, FF 86.2 ps
+                      slew/func/TT: 155.29 ps (at most 60), u_lane[0].u_lane.energy_stage10[24]$_DFF_P_/CLK; 154 of 15413 pins over
+   OPEN  electrical   slew/func/SS: 918 pins over, worst place14248/A 1.068 ns (before the ECO's repair)
+
+The static drop now meets 2.4% on both rails with the grid of da49e43,
+from 2.92% and 3.49% in ir-g1 and 5.06% and 9.18% in signoff-k. This is an
+estimate, since the SRAM power is the stated figure, and it is read
+before the ECO's 4,783 hold buffers; the run's own sign-off reads the
+final database. The ``pme_engine:ir`` row is removed from
+``signoff/pending``. The tree stage's repeaters cut the clock slew at TT
+from 342.9 ps on 352 pins (signoff-k) to 155.3 ps on 154 pins; it still
+fails. Port skew is worse than in signoff-k (103.8 against 88.4 ps at SS)
+on the same 14 flops.

@@ -12,7 +12,7 @@ project's own OpenROAD stages.
 
 ![routed layout](runs/route.png)
 
-The routed database after the ECO, run eco-k (commit f3aad44); the placed one is runs/place.png.
+The routed database after the ECO, run eco-k (commit f3aad44); the placed one is runs/place.png, and runs/route-n.png is the first detailed route of run signoff-n (commit da49e43), with the wider upper grid.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -34,7 +34,7 @@ every figure that rests on their timing is an estimate.
 | Setup and hold after the clock tree, placement parasitics | — | setup WNS −16.9 ps, TNS −0.083 ns; hold WNS −0.5 ps, 2,619 hold buffers | cts-f, cb16cd0 (RTL b5c527d) |
 | Port skew after the clock tree (own script) | 30 ps from the clock's mean | `clk` +34.2 ps at SS (14 late `u_out_buffer` flops, missed), 29.7 ps at FF; `reg_clk` −6.3 ps | cts-f, cb16cd0 |
 | Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 386.8 to 570.0 ps, mean 465.0 / 130.9 to 141.0 ps | cts-f, cb16cd0 |
-| Port skew on the final database (own script, extracted parasitics) | 30 ps from the clock's mean | `clk` +88.4 ps at SS and +76.8 ps at FF (the same 14 `u_out_buffer` flops, missed); `reg_clk` −5.3 ps; `signoff` clocks: +88.4 / +81.3 / +76.8 ps at SS / TT / FF against 45.45 ps | signoff-k, 5bdcc23 |
+| Port skew on the final database (own script, extracted parasitics) | 30 ps from the clock's mean | `clk` +88.4 ps at SS and +76.8 ps at FF (the same 14 `u_out_buffer` flops, missed); `reg_clk` −5.3 ps; `signoff` clocks: +88.4 / +81.3 / +76.8 ps at SS / TT / FF against 45.45 ps; `signoff` clocks on signoff-n's first detailed route, before the ECO: +103.8 / +92.9 / +86.2 ps at SS / TT / FF | signoff-k, 5bdcc23; ir-n on signoff-n, da49e43 |
 | Insertion delay on the final database, `clk` / `reg_clk` at SS | — | 367.3 to 523.7 ps, mean 429.2 / 129.3 to 138.7 ps | signoff-k, 5bdcc23 |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 (15,401 flops) on the final netlist, 850 s; the selftest's crossed chains fail | signoff-k, 5bdcc23 |
 | Global route overflow | none | 0, after 71 minutes of iterations with half of M2 and 35% of M3 reserved; worst slack with its parasitics −238.7 ps setup, −76.0 ps hold, no repair (grt-f: −317.5 and −99.0); with the settings of da49e43, 421 after 3 extra iterations, 304 of 393 report units at the keep-out's south-west corner, and 0 after 99 (5,439 s), worst slack with its parasitics −289.1 ps setup, −130.9 ps hold, no repair | grt-h, 84c3c89; grt-q, da49e43 settings on the tree of 87ea287; signoff-n, da49e43 |
@@ -51,7 +51,7 @@ every figure that rests on their timing is an estimate.
 | SLVT cells | at most 35% | 8.23% on the final netlist | signoff-k, 5bdcc23 |
 | Bank enable, full load / idle | at most 30% / none | 24.14% for every bank / none in 6,000 idle cycles, gate-level activity of the final netlist | signoff-k, 5bdcc23 |
 | Idle and half-rate power over full load | at most 15% and 60% | 6.06% and 57.69% of 70.9 mW standard-cell power at TT on the final netlist with extracted parasitics; `signoff` power 112.45 mW with the SRAMs (an estimate: typical-only SRAM views) | signoff-k, 5bdcc23 |
-| Static IR drop at back-to-back sweeps | 2.4% | VDD 5.06%, VSS 9.18% with the first grid (missed; an estimate, since the SRAM power is the stated figure); VDD 2.92%, VSS 3.49% with M8 straps every 10 um a rail and 10 um M9 straps on the same routed database (missed, the grid stage's M7 mesh not included) | signoff-k, 5bdcc23; ir-g1, 952f006 |
+| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.57% (11.0 mV), VSS 1.72% (12.0 mV) at 112.65 mW with the grid of da49e43 (15 um M9 straps, an M8 strap every 3.125 um), on the first detailed route before the ECO (met; an estimate, since the SRAM power is the stated figure); earlier VDD 5.06%, VSS 9.18% with the first grid, and 2.92%, 3.49% with 10 um M9 straps and M8 every 10 um | ir-n on signoff-n, da49e43; signoff-k, 5bdcc23; ir-g1, 952f006 |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist (the RTL does not compile in Icarus, see below) | signoff-k, 5bdcc23 |
 | Line and branch coverage | 90% | 98.32% and 96.88% | coverage and mutants, b5c527d |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (the testbench's rounding run and longer core resets) | mutants-r3, 804b9dc |
@@ -99,8 +99,15 @@ mostly at the keep-out's south-west corner and through its obstruction
 still +74.7 ps late. A `make signoff` from a clean checkout of da49e43
 (signoff-n) passed synthesis to the repaired tree in 36 minutes, and its
 global route removed every overflow after 99 extra iterations (5,439 s
-with pin access); its later stages were still running when this was
-written.
+with pin access), its first detailed route took 39 minutes, and its ECO
+took setup from -296.1 to -119.8 ps with hold met, by the first route's
+parasitics. The run was then restarted in the same clone at commit
+7aff7d0 with `ECO_ROUTE_END_ITER=3`, so that it can reach sign-off within
+the session; its ECO route was still running when this was written.
+Sign-off's drop check on its first detailed route (run ir-n) reads VDD
+1.57% and VSS 1.72%, within 2.4%; its clock checks there read port skew
++103.8 ps at SS on the same 14 flops and clock slew at TT 155.3 ps on 154
+pins (signoff-k: 342.9 ps on 352).
 Sign-off's drop check on signoff-k's routed database with the new M8 and
 M9 straps added reads 2.92% and 3.49% (run ir-g1), still over 2.4%. The
 figures in the table stand from signoff-k except where a row names
