@@ -324,7 +324,7 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - route-r6
    * - signoff-n
      - da49e43, clean clone
-     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow, first detailed route 2,313 s (30,187 violations after its one pass), ECO setup −296.1 to −119.8 ps; restarted at 7aff7d0 with ``ECO_ROUTE_END_ITER=3``; later stages running at the time of writing
+     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow, first detailed route 2,313 s (30,187 violations after its one pass), ECO setup −296.1 to −119.8 ps; restarted at 7aff7d0 with ``ECO_ROUTE_END_ITER=3``; ECO route iteration 0 left 46,912 violations; not finished within the session
      - −289.1 (global-route parasitics, no repair)
      - 
      - −130.9

@@ -250,3 +250,12 @@ final database. The ``pme_engine:ir`` row is removed from
 from 342.9 ps on 352 pins (signoff-k) to 155.3 ps on 154 pins; it still
 fails. Port skew is worse than in signoff-k (103.8 against 88.4 ps at SS)
 on the same 14 flops.
+
+The ECO route's iteration 0 (10 threads) ended with 46,912 violations
+(eco-k: 42,852) after about 39 minutes, near 45 GB of memory; iteration 1
+was at 20% at 01:44. At that pace the route, finishing, the views and the
+sign-off run would end after the working session. The run is left going
+in its clone (``/var/cache/pme_clean/pme``, log
+``/var/cache/pme_clean/make_signoff2.log``); on the same machine a later
+``make signoff ... ECO_ROUTE_END_ITER=3`` there goes on from the first
+stage that did not finish.

@@ -103,7 +103,9 @@ with pin access), its first detailed route took 39 minutes, and its ECO
 took setup from -296.1 to -119.8 ps with hold met, by the first route's
 parasitics. The run was then restarted in the same clone at commit
 7aff7d0 with `ECO_ROUTE_END_ITER=3`, so that it can reach sign-off within
-the session; its ECO route was still running when this was written.
+the session; its ECO route's first iteration left 46,912 violations
+(eco-k: 42,852), and at that pace the run ends after the session, so it
+gives no full sign-off result yet.
 Sign-off's drop check on its first detailed route (run ir-n) reads VDD
 1.57% and VSS 1.72%, within 2.4%; its clock checks there read port skew
 +103.8 ps at SS on the same 14 flops and clock slew at TT 155.3 ps on 154
