@@ -432,7 +432,16 @@ first pass anyway and stopped on a pin without an access point (runs
 record route-r4). The detailed route before the ECO therefore stops after
 its first pass, whose wires serve only for the ECO's extracted parasitics.
 The ECO also repairs hold from ``scan_in`` under the shift mode's budget,
-which no other stage sees. Plain filler cells of each cell's Vt fill the rows after
+which no other stage sees. Before its timing repair the ECO mends two clock
+figures that the tree stage judges only by placement estimates. A buffer
+whose port registers come more than 15 ps after their clock's mean arrival
+is hung on another net of the same clock domain, the one with a sink
+within 30 um whose arrival, plus 0.3 ps for each um, comes nearest the
+arrival that brings them to the mean: with the first route's parasitics
+the output buffer's registers were 103.8 ps late, behind a wire of about
+110 um along the keep-out's south edge. Register clock pins whose slew is
+over 60 ps at the slowest corner loaded get a buffer at the centre of each
+20 um square of them (runs record route-r7). Plain filler cells of each cell's Vt fill the rows after
 routing.
 
 Targets

@@ -247,44 +247,21 @@ foreach pass {1 2} {
     $pass $added [lindex $sorted 0] [lindex $sorted end]]
 }
 
+source [file dirname [info script]]/port_clock.tcl
+
 # each SRAM is hung on the ungated clk tree at the node whose arrival comes
 # nearest a set lead ahead of the registers' mean, weighed against distance.
 # The macros' inputs need about 50 ps of hold, and their read data starts
 # the longer paths, so an early clock serves both.
-proc ungated_tree_nets {block port} {
-  set nets {}
-  set frontier [list [[$block findBTerm $port] getNet]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      lappend nets $net
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $nets
-}
+source [file dirname [info script]]/port_clock.tcl
 
 estimate_parasitics -placement
-set total 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match SDFH* [[[$pin instance] cell] name]] && [get_name [get_property $pin clocks]] eq "clk"} {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-}
-set mean [expr {$total / $count}]
+set mean [dict get [register_mean_arrivals clk] clk]
 set target [expr {$mean - $sram_clock_lead}]
 puts [format "cts: clk registers' mean arrival %.1f ps, SRAM clock target %.1f ps" $mean $target]
 
 set candidates {}
-foreach net [ungated_tree_nets $block clk] {
+foreach net [buffer_tree_nets [[$block findBTerm clk] getNet]] {
   set driver [net_driver $net]
   if {$driver eq ""} {
     continue
@@ -326,38 +303,11 @@ foreach {inst net_name} $srams {
 # the port budgets count from the registers' mean arrival, so a register on
 # a port path that the tree clocks early is delayed by buffers ahead of its
 # clock pin until it comes near the mean of its clock
-set inputs [get_ports {in_* out_ready reg_req reg_write reg_addr* reg_wdata*}]
-set outputs [get_ports {in_ready out_valid out_last out_data* reg_ack reg_rdata* reg_irq}]
-set port_flops {}
-foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_flops [get_full_name [get_property $path endpoint]] 1
-}
-foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
-  dict set port_flops [get_full_name [get_property $path startpoint]] 1
-}
-set means {}
-foreach clock {clk reg_clk} {
-  set total 0.0
-  set count 0
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match SDFH* [[[$pin instance] cell] name]] && [get_name [get_property $pin clocks]] eq $clock} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  dict set means $clock [expr {$total / $count}]
-}
+set port_pins [port_register_clock_pins]
+set means [register_mean_arrivals {clk reg_clk}]
 set delayed 0
-foreach name [dict keys $port_flops] {
-  set pin [get_pins -quiet $name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} {
-    set pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $name]]]/CLK]
-  } else {
-    set pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
-  }
-  if {$pin eq "" || ![string match SDFH* [[[$pin instance] cell] name]]} {
-    continue
-  }
+foreach name $port_pins {
+  set pin [get_pins $name]
   set clock [get_name [get_property $pin clocks]]
   set early [expr {[dict get $means $clock] - [get_property $pin arrival_max_rise]}]
   set count [expr {int(round($early / $balance_buffer_delay))}]
@@ -370,22 +320,8 @@ foreach name [dict keys $port_flops] {
   }
 }
 estimate_parasitics -placement
-set worst 0.0
-foreach name [dict keys $port_flops] {
-  set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
-  if {$cell eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {$pin ne "" && [string match SDFH* [[$cell cell] name]]} {
-    set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means [get_name [get_property $pin clocks]]]}]
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
-  }
-}
 puts [format "cts: %d port registers, %d buffers ahead of early ones, worst offset from the mean %.1f ps" \
-  [dict size $port_flops] $delayed $worst]
+  [llength $port_pins] $delayed [worst_port_register_offset]]
 
 report_clock_skew
 write_db $::env(FLOW_BUILD)/cts.odb

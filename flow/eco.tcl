@@ -28,10 +28,16 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] 
 set outside [at_mean_arrival reg_clk]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[8]}]
 
+source [file dirname [info script]]/detour.tcl
+source [file dirname [info script]]/port_clock.tcl
+source [file dirname [info script]]/clock_slew.tcl
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= 0 && $hold >= 0} {
+set late_ports [late_port_registers $port_clock_margin]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, port registers worst %+.1f ps from their clock's mean,\
+  %d clock drivers of port registers late by more than %.1f ps" $setup $hold [worst_port_register_offset] \
+  [dict size $late_ports] $port_clock_margin]
+if {$setup >= 0 && $hold >= 0 && [dict size $late_ports] == 0} {
   puts "eco: nothing to repair"
   write_db $::env(FLOW_BUILD)/eco_repair.odb
   exit
@@ -60,9 +66,16 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-source [file dirname [info script]]/detour.tcl
 route_adjustments
 global_route -start_incremental
+# port registers late on the first route's parasitics are clocked from an
+# earlier net of their domain (flow/port_clock.tcl); the moved branches
+# have no extracted wire until the route, so the figure after it is an
+# estimate
+set moved [rehang_late_port_registers $port_clock_margin $port_clock_reach $port_clock_distance_weight]
+puts [format "eco: %d clock buffers of port registers moved, worst port register offset now %+.1f ps" \
+  $moved [worst_port_register_offset]]
+repair_clock_slew $clock_slew_limit $clock_slew_reach $clock_repeater_buffer clkslew
 # long wires that the global route bent round the keep-out break the slew
 # and capacitance limits first (route-r2: 305 ps at a flop's output, 226 ps
 # at a clock leaf); those are buffered before the timing repair

@@ -34,14 +34,14 @@ $(HASH)/synth.sha: FORCE
 	$(call hash_stamp,$(hash_inputs))
 
 $(HASH)/%.sha: FORCE
-	$(call hash_stamp,flow/$*.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl constraints/func.sdc)
+	$(call hash_stamp,flow/$*.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl flow/port_clock.tcl flow/clock_slew.tcl constraints/func.sdc)
 
 # the ECO route's last iteration (the router's -droute_end_iter; it runs
 # iterations 0 to this) is given on make's command line when a run must fit
 # a time budget, and is part of the stage's stamp
 ECO_ROUTE_END_ITER ?= 8
 $(HASH)/eco_route.sha: FORCE
-	@mkdir -p $(HASH); { sha256sum flow/eco_route.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl \
+	@mkdir -p $(HASH); { sha256sum flow/eco_route.tcl flow/settings.tcl flow/corners.tcl flow/detour.tcl flow/port_clock.tcl flow/clock_slew.tcl \
 	  constraints/func.sdc; echo "ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)"; } > $@.new; \
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 

@@ -103,6 +103,18 @@ set clock_repeater_reach 50.0
 set clock_repeater_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 80
 set sram_clock_distance_weight 0.3
+# port registers whose clock driver's group is later than its clock's mean
+# by more than the margin (ps) get that driver moved in the ECO to a net of
+# the same domain with a sink within the reach (um), judged by the sink's
+# arrival plus the weight (ps) for each um from it
+set port_clock_margin 15.0
+set port_clock_reach 30.0
+set port_clock_distance_weight 0.3
+# register clock pins over the limit (ps, the specification's bound at TT,
+# applied to the slowest loaded corner) are given buffers in the ECO, one
+# for each square of the reach (um) on each clock net
+set clock_slew_limit 60.0
+set clock_slew_reach 20.0
 
 # finishing
 # plain fillers only, since decap cells placed after routing can break
