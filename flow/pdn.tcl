@@ -171,11 +171,25 @@ foreach net {VDD VSS} {
   set straps [beside $straps $net -1 $keepout_left $core_left $wide $keepout_strap_clearance]
   set straps [beside $straps $net 1 $keepout_right $core_right $wide $keepout_strap_clearance]
 }
+# The kit's deck allows M9 (and M8) at most 2.0 um wide (M9.W.5), with
+# 1.0 um between wide shapes (M9.S.8): run signoff-n's 15 um M9 straps
+# failed M9.W.5 at all 14 of them (runs record route-r7). So each strap
+# is laid as a bundle of straps of the widest width, that far apart,
+# centred where the strap would stand.
+set m9_pieces {}
 foreach strap $straps {
   lassign $strap position net width
-  add_pdn_stripe -grid core -layer M9 -nets $net -width $width -pitch $bump_pitch \
-    -offset [expr {$position - $core_left}] -number_of_straps 1
-  puts [format "pdn: M9 %s strap at %.3f, %.1f um wide" $net $position $width]
+  set count [expr {max(1, int(floor(($width + $upper_strap_gap) / ($upper_strap_max_width + $upper_strap_gap))))}]
+  set piece [expr {min($width, $upper_strap_max_width)}]
+  set span [expr {$count * $piece + ($count - 1) * $upper_strap_gap}]
+  for {set k 0} {$k < $count} {incr k} {
+    set centre [expr {$position - $span / 2 + $piece / 2 + $k * ($piece + $upper_strap_gap)}]
+    lappend m9_pieces $net $centre
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $piece -pitch $bump_pitch \
+      -offset [expr {$centre - $core_left}] -number_of_straps 1
+  }
+  puts [format "pdn: M9 %s strap at %.3f, %.1f um wide: %d straps of %.1f um, %.1f um apart" \
+    $net $position $width $count $piece $upper_strap_gap]
 }
 
 # the mesh: from the first bump column or row (a VDD one), back by whole
@@ -215,17 +229,24 @@ global_connect
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
-# bump sites, five points along the strap under each pad
+# bump sites, five points along each M9 strap of the rail under each pad,
+# a line each, since a log line of several thousand characters came out
+# garbled
 foreach net {VDD VSS} {
-  set points {}
+  set count 0
   foreach bump [dict get $bumps $net] {
     lassign $bump x y
-    foreach step {-2 -1 0 1 2} {
-      lappend points [format {["%s", %.3f, %.3f]} $top_supply_layer $x [expr {$y + $step * $bump_size / 4}]]
+    foreach {other centre} $m9_pieces {
+      if {$other ne $net || abs($centre - $x) > $bump_size / 2} {
+        continue
+      }
+      foreach step {-2 -1 0 1 2} {
+        puts [format "pdn: source %s %s %.3f %.3f" $net $top_supply_layer $centre [expr {$y + $step * $bump_size / 4}]]
+        incr count
+      }
     }
   }
-  puts "pdn: [llength [dict get $bumps $net]] $net bumps"
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: [llength [dict get $bumps $net]] $net bumps, $count source points"
 }
 
 write_db $::env(FLOW_BUILD)/pdn.odb

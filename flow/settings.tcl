@@ -52,14 +52,18 @@ set bump_size 16.0
 # 25 to 40 mV even under the bumps. With M8 straps of 2.0 um every 10 um a
 # rail and M9 straps of 10 um on that routed database (run ir-g1) the drop
 # was 2.92% and 3.49%, worst where no bump of the rail is near. M9 carries
-# no signal and has no width limit, so its straps under the bump columns
-# are 15 um wide, leaving 10 um between columns. M8 carries no signal
+# no signal, so each of its straps under the bump columns spans 15 um,
+# leaving 10 um between columns; the deck allows no M9 shape over 2.0 um,
+# so the span is laid as five 2.0 um straps 1.0 um apart (flow/pdn.tcl).
+# With solid 15 um straps run signoff-n dropped 1.57% and 1.72% of the
+# supply at 112.65 mW and failed M9.W.5; the bundles keep two thirds of
+# that copper, and their drop has not been read yet. M8 carries no signal
 # either: its straps are at the layer's widest, 2.0 um, with the 1.0 um
 # that the kit's spacing rule asks between wide straps (a strap every
 # 3.125 um, eight to a bump row pitch, so a rail every 6.25 um). M7 is a
 # signal layer: its 0.544 um straps come one of each rail every 10 um, so
 # that current runs at most 5 um along M6 and M7 before it climbs. Runs
-# records route-r5 and route-r6.
+# records route-r5 to route-r7.
 set strap_width 15.0
 set keepout_strap_width {M9 15.0}
 set keepout_strap_clearance 1.0
@@ -67,6 +71,10 @@ set m7_mesh_step 5.0
 set m8_mesh_step 3.125
 set m8_strap_width 2.0
 set m7_strap_width 0.544
+# the deck's widest M8 and M9 shape and the spacing it asks between wide
+# shapes (M9.W.5, M9.S.8): a wider M9 strap is laid as a bundle
+set upper_strap_max_width 2.0
+set upper_strap_gap 1.0
 
 # the platform's straps: offset, width, spacing and pitch of each pair
 set lower_straps {M5 {0.300 0.12 0.072 5.4} M6 {0.513 0.288 0.096 5.4}}
