@@ -5,7 +5,7 @@ Each row is one run of the flow or of a sign-off check that decided
 something. Timing is at SS with 5% OCV and the locked uncertainty, with
 estimated parasitics of placement; hold is the worst at FF before the clock
 tree and the worst of SS and FF after it (both loaded in one session). DRC
-is the detailed router's own count; no run has reached the decks yet. Overflow is that of a
+is the detailed router's own count. Overflow is that of a
 global route on the placed database. Area is the die. The clock-tree runs
 cts-a to cts-d are in the record cts-r1, with their own table.
 
@@ -323,15 +323,15 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 50,583
      - route-r6
    * - signoff-n
-     - da49e43, clean clone
-     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow, first detailed route 2,313 s (30,187 violations after its one pass), ECO setup −296.1 to −119.8 ps; restarted at 7aff7d0 with ``ECO_ROUTE_END_ITER=3``; ECO route iteration 0 left 46,912 violations; not finished within the session
-     - −289.1 (global-route parasitics, no repair)
-     - 
-     - −130.9
+     - da49e43, clean clone (advanced to 7aff7d0 before the ECO route and to 8862a2b before finishing)
+     - ``make signoff``: synthesis to the repaired tree 36 min, global route 5,439 s with no overflow, first detailed route 2,313 s (30,187 violations after its one pass), ECO setup −296.1 to −119.8 ps with hold +5.0 ps, ECO route of iterations 0 to 5 in 10,783 s (1,152 violations, 950 at the keep-out's south-west corner), finishing, GDS, views; ``signoff run`` FAIL: 21 pass, drc (M9.W.5 at the 14 M9 straps), open routing, lvs (57 shorts), slack, clocks (port skew +108.3 ps, clock slew at TT 154.6 ps on 147 pins), electrical; ir passes (1.61%, 1.62%); own checks pass but port skew
+     - −200.2 (sign-off, SS, extracted)
+     - −43.85
+     - −33.2 (FF)
      - 0
-     - 
+     - 1,152
      - 50,583
-     - route-r6
+     - route-r6, route-r7
    * - ir-n
      - da49e43 (signoff-n's first detailed route)
      - ``signoff run --only power,ir,clocks,electrical`` on ``detail_route.odb`` before the ECO: power 112.65 mW, drop VDD 1.57%, VSS 1.72% (met), port skew +103.8 ps at SS, clock slew at TT 155.3 ps on 154 pins
@@ -342,15 +342,45 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 
      - 50,583
      - route-r6
+   * - eco-p
+     - 5217233 (ECO stage on signoff-n's first route, scratch build folder)
+     - the ECO with its clock steps: three late leaf buffers of the output-buffer port registers moved (worst port offset +107.5 to −37.4 ps, estimate), 47 buffers for 168 register clock pins over 60 ps at SS; setup −119.8 ps, hold +5.0 ps, as without them; not routed
+     - −119.8 (first route's parasitics)
+     - 
+     - +5.0
+     - 
+     - 
+     - 50,583
+     - route-r7
+   * - eco-q
+     - 5217233 (the same, then every net estimated from the incremental global route; scratch)
+     - moved output-buffer registers −64.3 to −66.1 ps from the clk mean, no register clock pin over 60 ps at SS (57.4 ps worst), by the global route's estimate, which reads the tree faster than extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,583
+     - route-r7
+   * - ir-b
+     - 5040eec (grid stage run again on signoff-n's final database, scratch)
+     - ``signoff run --only power,ir`` with M9 straps as bundles of 2.0 um straps and feed points on each: 113.9 mW, drop VDD 1.26%, VSS 1.51% (met; an estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,583
+     - route-r7
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
 hold repair deal with. The layout picture ``place.png`` is the placed database of run cts-f
 (RTL b5c527d, scripts cb16cd0), drawn by ``flow/picture.tcl`` (the
 ``make picture`` recipe run by hand on that database).
-The picture ``route.png`` is the routed database after the ECO, run eco-k
-(scripts f3aad44), drawn by ``flow/picture.tcl`` with
-``PICTURE_ODB=build/flow/eco.odb``. The picture ``route-n.png`` is the
+The picture ``route.png`` is the routed database after the ECO of run
+signoff-n (commit da49e43), drawn by ``flow/picture.tcl`` with
+``PICTURE_ODB`` set to that run's ``eco.odb``. The picture ``route-n.png`` is the
 first detailed route of run signoff-n (commit da49e43, before its ECO),
 drawn the same way from that run's ``detail_route.odb``; its 15 um M9
 straps cover most of the die. Rows eco-k, signoff-k and partial-k
