@@ -1,5 +1,6 @@
 # Clock slew repair on the routed database, for the ECO.
-# Needs net_driver (flow/detour.tcl), propagated clocks and parasitics.
+# Needs net_driver and group_centre (flow/detour.tcl), propagated clocks and
+# parasitics.
 #
 # The specification bounds the slew at every register clock pin (60 ps at
 # TT). The tree stage repeats only sinks farther than its reach from their
@@ -53,18 +54,9 @@ proc repair_clock_slew {limit reach buffer prefix} {
       dict lappend groups "[expr {$x / $span}],[expr {$y / $span}]" [list $pin $x $y]
     }
     dict for {key members} $groups {
-      set gx 0.0
-      set gy 0.0
-      set pins {}
-      foreach member $members {
-        lassign $member pin x y
-        set gx [expr {$gx + $x}]
-        set gy [expr {$gy + $y}]
-        lappend pins $pin
-      }
-      set gx [expr {$gx / [llength $members] / 1000.0}]
-      set gy [expr {$gy / [llength $members] / 1000.0}]
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $gx $gy] \
+      set pins [lmap member $members {lindex $member 0}]
+      lassign [group_centre $members] gx gy
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list [expr {$gx / 1000.0}] [expr {$gy / 1000.0}]] \
         -buffer_name ${prefix}_$added -net_name ${prefix}_$added
       incr added
     }

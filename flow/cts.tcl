@@ -87,17 +87,14 @@ proc clock_repeaters {reach buffer prefix} {
       }
     }
     dict for {key members} $far {
-      set gx 0.0
-      set gy 0.0
       set pins {}
       foreach member $members {
-        lassign $member iterm x y
-        set gx [expr {$gx + $x}]
-        set gy [expr {$gy + $y}]
+        set iterm [lindex $member 0]
         lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
-      set gx [expr {round($gx / [llength $members])}]
-      set gy [expr {round($gy / [llength $members])}]
+      lassign [group_centre $members] gx gy
+      set gx [expr {round($gx)}]
+      set gy [expr {round($gy)}]
       # the L path from the group back to the driver, across or along first
       set path ""
       foreach {cx cy} [list $dx $gy $gx $dy] {

@@ -1,3 +1,14 @@
+# the centre of a group whose members are lists of an object, x and y
+proc group_centre {members} {
+  set gx 0.0
+  set gy 0.0
+  foreach member $members {
+    set gx [expr {$gx + [lindex $member 1]}]
+    set gy [expr {$gy + [lindex $member 2]}]
+  }
+  return [list [expr {$gx / [llength $members]}] [expr {$gy / [llength $members]}]]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
