@@ -198,6 +198,11 @@ The tree stage now uses the same port register procedures; run on
 signoff-n's ``stitch.odb`` it made the same SRAM and balance decisions
 and the same worst port offset (25.0 ps, 2 buffers), and counts 434 port
 register clock pins where its own listing counted 453 path ends.
+Commit 9792345 moved the group centre loop that the tree stage's
+repeaters and the ECO's slew buffers shared into one procedure; the tree
+stage and the ECO of that commit, run again on the same databases (4 and
+6 threads), printed the same decisions and the same figures (8,722 new,
+moved or resized cells, setup -119.8 ps, hold +5.0 ps).
 
 M9 straps as bundles (run ir-b)
 -------------------------------
