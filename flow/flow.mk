@@ -132,8 +132,18 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/global_route.odb $(HASH)/detail_ro
 $(FLOW_BUILD)/eco_repair.odb: $(FLOW_BUILD)/detail_route.odb $(FLOW_BUILD)/detail_route.spef $(HASH)/eco.sha
 	$(call stage,flow/eco.tcl,eco,$(TWO_CORNERS))
 
+# eco_route.tcl exits with code 3 when the router stopped on a pin without
+# an access point, after it freed the wires round that pin and wrote
+# eco_route_retry.odb; the stage then runs again from that database, with
+# each attempt's log kept, up to four attempts
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco_repair.odb $(HASH)/eco_route.sha
-	$(call stage,flow/eco_route.tcl,eco_route,$(TWO_CORNERS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER))
+	rm -f $(FLOW_BUILD)/eco_route_retry.odb $(FLOW_BUILD)/logs/eco_route.*.log
+	retry=; for attempt in 1 2 3 4; do \
+	  rc=0; ( $(call stage,flow/eco_route.tcl,eco_route,$(TWO_CORNERS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) ECO_ROUTE_RETRY=$$retry) ) || rc=$$?; \
+	  cp $(FLOW_BUILD)/logs/eco_route.log $(FLOW_BUILD)/logs/eco_route.$$attempt.log; \
+	  [ $$rc = 3 ] || exit $$rc; \
+	  mv $(FLOW_BUILD)/eco_route_retry.odb $(FLOW_BUILD)/eco_route_retry_in.odb; retry=$(FLOW_BUILD)/eco_route_retry_in.odb; \
+	done; echo "eco_route: four attempts stopped on DRT-1231"; exit 1
 
 finish: $(FLOW_BUILD)/final.odb
 
