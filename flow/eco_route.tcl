@@ -68,11 +68,10 @@ proc eco_free_around {block name margin} {
 if {$open} {
   set drt_log ""
   if {[catch {
-    tee -variable drt_log {
-      detailed_route \
-        -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt \
-        -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1
-    }
+    # tee expands its command as a list, without substitution
+    tee -variable drt_log [list detailed_route \
+      -output_drc $::env(FLOW_BUILD)/reports/eco_drc.rpt \
+      -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1]
   } message]} {
     if {![regexp {DRT-1231} "$message $drt_log"]} {
       error "eco_route: $message"
