@@ -117,10 +117,16 @@ set clock_ndr_wide_layers {M6 M7}
 # a gate gets a copy for each region that holds at least the smallest group
 # of its registers, and a group over the largest or wider than the span
 # (um) is halved, a wide one down to the smallest wide part
+# The smallest wide part is one register: with four, the tree stage of the
+# commit after signoff-o still had 20 leaf nets of two to eight registers
+# spanning over 60 um (u_lane[0].u_lane.u_im_square's west copy: two
+# registers 79 um apart), and after signoff-o's first route three
+# registers of u_box_loop.spline[0] on such a leaf came 92 ps after the
+# others of their group (560.6 ps at SS, 277 ps of slew).
 set clock_gate_split_min 8
 set clock_gate_split_max 96
 set clock_group_span 40.0
-set clock_group_span_min 4
+set clock_group_span_min 1
 set clock_cluster_size 24
 set clock_cluster_diameter 30.0
 set clock_gate_cluster_size 8
