@@ -103,5 +103,54 @@ cells changed, nets rerouted            every wire          2,394 cells, 3,793
 
 The worst setup endpoint after the ECO is ``u_lane[1].u_lane.u_magnitude.y[26]``.
 
-Not yet known: the ECO's route, the GDS, the views and the sign-off of
-this run. The run goes on.
+The latest register after the first route
+------------------------------------------
+
+A trace of ``detail_route.odb`` with its SPEF at SS (scratch script, the
+latest rise arrival at every ``clk`` register clock pin) puts three
+registers of ``u_box_loop.spline[0]`` latest, at 559.7 to 560.6 ps, 82 ps
+after the next (``spline[0].value[0]``, 478.4 ps). The 15,312 others lie
+between 400 and 480 ps. The three hang on one leaf net of the south copy of
+the group's gate with a fourth register: the leaf buffer stands at (195.5,
+83.7) um beside ``value[0]``, the three lie 67 um north at y = 150.9 um, and
+the routed wire runs west round the keep-out to x = 150 um. The net carries
+39.7 fF, and the three clock pins see 277 ps of slew and 92 ps of wire
+delay. At the tree stage the group rule kept any group of fewer than eight
+registers whole, however wide. Commit a77db51 halves a wide group down to
+single registers.
+
+ECO route
+---------
+
+The ECO's route first stopped on DRT-1231 in the second optimization
+iteration, at ``u_out_buffer.g_entry[6].entry[80]$_DFF_P_/D``, a pin that
+the ECO had not touched, and the scripted retry found no pin name in the
+router's error and stopped the stage. Commits dc7715a and 59d48aa read the
+pin from the router's captured output, free the wires of its cell and of
+its row neighbours within 1 um, write the database and run the stage again
+in a new process. The run was resumed from its ECO database with those two
+commits applied on fc2ea0c (branch ``signoff-o-eco``, commit 20c599e in the
+run's clone), and every stage before the ECO route was kept.
+
+=========  =====================  ==========================================
+attempt    time (s), peak         result
+=========  =====================  ==========================================
+1          3,642, 24.8 GB         4,745 nets without a wire; 11,013 then
+                                  610 violations; stopped on DRT-1231 at
+                                  ``g_entry[6].entry[80]/D``, 15 wires freed
+2          3,501, 24.4 GB         11,119 then 638; stopped on DRT-1231 at
+                                  ``u_accumulator.lane[0].term_stage3[340]``
+                                  ``/SI``, 12 wires freed
+3          4,543, 24.2 GB         11,119, 644, 382, 63, 42, 39, 39, 32, 32
+                                  after iterations 0 to 8; routed
+=========  =====================  ==========================================
+
+Both failing pins are flip-flop inputs whose cells the ECO did not move.
+In the router's public source (its worker's net set-up), a worker takes a
+pin into a net when an existing wire of the
+net ends on the pin's shape inside the worker, and then keeps only the
+pin's access points inside the worker; a pin whose shape crosses the
+worker's edge with its access points outside stops the route. Which pin
+that is depends on the worker offsets of the iteration and on the routing,
+so a retry can stop at another pin, as attempt 2 did. The three attempts
+took 3 h 15 min. 32 violations remain after the last iteration.
