@@ -417,15 +417,20 @@ steps take much of the hold repair below.
 The builder works on the tap nets, the gated nets and the register groups'
 nets, with leaf clusters of at most 24 sinks within 30 um and gate clusters
 of at most 8 within 30 um. The trunk, the branches and every clock net that
-drives only buffers and gates take a non-default rule (``clock_2w2s``) of
-double spacing on M4 to M7 and double width on M6 and M7. Leaf nets keep
-the default rule. Wide clock wires on M4 and M5 break the deck's
-rectangle-only rule at turns and vias, which the router could not clear.
+drives only buffers and gates take a non-default rule (``clock_1w2s``) of
+double spacing on M4 to M7 at the layers' minimum width. Leaf nets keep
+the default rule. Double-width clock wires broke the deck: on M4 and M5
+its rectangle-only rule at turns and vias, which the router could not
+clear, and on M4 to M7 its rules that a width be no even multiple of the
+layer's minimum and that a wide wire not bend. A wider rule would need an
+odd multiple of the minimum width without bends, which the router does not
+promise, so the trunk keeps minimum width and takes its lower resistance
+from M6 and M7 instead.
 
 After the tree, each scan chain is reordered to visit the flops of one gate
 copy or register group together, so that shift paths cross between
 subtrees only once per entry. A gate copy or register group wider than
-40 um is halved down to four registers.
+40 um is halved until it fits, down to single registers.
 
 The balancing step treats each gate's subtree and each register group as an
 entry. An entry whose registers' mean arrival is short of the 95th

@@ -525,21 +525,28 @@ foreach {inst net_name} $srams {
 
 # non-default rule on the trunk and branches
 # Every clock net that drives only buffers and gates gets double spacing on
-# the clock layers, and double width on M6 and M7. With double width on M4
-# and M5 too, the first detailed route of run signoff-o kept 1,922 Rect
-# Only violations on those layers after four iterations, 2,017 of its 2,115
-# on clock nets.
+# the clock layers, at the layer's own width on the layers outside
+# clock_ndr_wide_layers. With double width on M4 and M5, the first detailed
+# route of run signoff-o kept 1,922 Rect Only violations on those layers
+# after four iterations, 2,017 of its 2,115 on clock nets; and sign-off's
+# deck of the same run failed M4 to M7 on the rules that a width be no
+# even multiple of the minimum (W.3, 446 markers on M4, 7 on M6, 2 on M7)
+# and that a wire not bend (AUX.3), at the double-width clock wires.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name $clock_ndr_layers {
   set layer [$tech findLayer $name]
   if {$name in $clock_ndr_wide_layers} {
-    lappend widths $name [expr {2.0 * [$layer getWidth] / 1000}]
+    lappend widths $name [expr {$clock_ndr_width_factor * [$layer getWidth] / 1000}]
   }
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / 1000}]
 }
-create_ndr -name clock_2w2s -width $widths -spacing $spacings
+if {[llength $widths]} {
+  create_ndr -name $clock_ndr -width $widths -spacing $spacings
+} else {
+  create_ndr -name $clock_ndr -spacing $spacings
+}
 set ruled 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
@@ -553,11 +560,11 @@ foreach net [$block getNets] {
     }
   }
   if {$branch} {
-    assign_ndr -ndr clock_2w2s -net [$net getName]
+    assign_ndr -ndr $clock_ndr -net [$net getName]
     incr ruled
   }
 }
-puts "cts: $ruled trunk and branch nets on clock_2w2s"
+puts "cts: $ruled trunk and branch nets on $clock_ndr"
 
 # scan chains by clock entry
 # The stitch walks each gate's flops before the tree splits gates into

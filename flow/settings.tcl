@@ -112,8 +112,14 @@ set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_trunk_reach 70.0
 set clock_trunk_clearance 8.0
 set clock_ndr_layers {M4 M5 M6 M7}
-# double width only where the deck allows wide shapes at turns and vias
-set clock_ndr_wide_layers {M6 M7}
+# The trunk and branch nets' rule: double spacing on the clock layers, and
+# a wider wire only on the layers listed, at the factor given. The deck
+# forbids a width that is an even multiple of the layer's minimum (W.3) and
+# bends of wide wires (AUX.3): run signoff-o's double-width clock wires
+# broke both on M4 to M7, so no layer is widened.
+set clock_ndr clock_1w2s
+set clock_ndr_wide_layers {}
+set clock_ndr_width_factor 3.0
 # a gate gets a copy for each region that holds at least the smallest group
 # of its registers, and a group over the largest or wider than the span
 # (um) is halved, a wide one down to the smallest wide part
