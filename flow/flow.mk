@@ -173,9 +173,12 @@ $(FLOW_BUILD)/detail_route.spef: $(FLOW_BUILD)/detail_route.odb $(HASH)/extract.
 	$(call stage,flow/extract.tcl,extract,EXTRACT_DB=detail_route)
 
 # feed points of signoff's drop analysis, at the bump sites that the grid
-# stage prints
+# stage prints, kept where its database holds a strap
 bump-sources: $(FLOW_BUILD)/pdn.odb
-	python3 scripts/bump_sources.py $(FLOW_BUILD)/logs/pdn.log signoff/pme_engine.power.toml
+	STRAPS_ODB=$(FLOW_BUILD)/pdn.odb STRAPS_LAYER=M9 openroad -no_init -exit -threads 1 scripts/m9_straps.tcl \
+	  > $(FLOW_BUILD)/reports/m9_straps.txt
+	python3 scripts/bump_sources.py $(FLOW_BUILD)/logs/pdn.log $(FLOW_BUILD)/reports/m9_straps.txt \
+	  signoff/pme_engine.power.toml
 
 # static drop of variants of the upper grid on one database: an estimate
 # for choosing a grid, with power spread over the cells by area, not a
