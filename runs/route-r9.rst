@@ -154,3 +154,55 @@ worker's edge with its access points outside stops the route. Which pin
 that is depends on the worker offsets of the iteration and on the routing,
 so a retry can stop at another pin, as attempt 2 did. The three attempts
 took 3 h 15 min. 32 violations remain after the last iteration.
+
+Sign-off
+--------
+
+Finishing, the GDS, the views (each Liberty view in a session of its own,
+with its early view) and ``signoff run`` followed in the same make; the
+sign-off took 2,831 s on 6 threads. Its last line::
+
+   SIGNOFF FAIL pme_engine (not signed off): 19 passed; failed: ir,
+   parasitics; open: routing, drc, lvs, slack, clocks, electrical
+
+============  ================================================================
+check         result (signoff-n before it, where it differs)
+============  ================================================================
+drc           no M9.W.5 marker: the bundled M9 straps hold (signoff-n: all 14
+              straps). Open on M4 to M7: W.3, a width that is an even
+              multiple of the minimum (446 markers on M4, 44 on M5, 7 on M6,
+              2 on M7), and AUX.3, a bend (26 on M4, 44 on M5, 2 on M6), at
+              the double-width clock wires, on 108 of the 540 windows
+routing       6 nets open, all trunk-level clock nets of gate subtrees
+              (``clknet_0_*``); Metal Spacing 1,459 on M4 and 243 on M5,
+              mostly between signal nets and clock nets of the double-width
+              rule; Rect Only 159 on M4 and 240 on M5 on branch nets;
+              Min Area 12 on M5 (signoff-n: 1,152 router violations at the
+              keep-out's west corners)
+lvs           1 short, and the 6 open clock nets (signoff-n: 57 shorts)
+parasitics    fail: the 6 open nets have partial parasitics
+slack         setup −101.6 ps at SS in func on 212 endpoints,
+              ``u_lane[1].u_lane.u_energy`` to ``u_weight`` (signoff-n:
+              −200.2 ps on 1,073); hold −118.1 ps at SS, −111.1 at TT, −108.6
+              at FF on 2 to 7 scan inputs in ``u_box_loop.spline[0]``,
+              the wide leaf traced above (signoff-n: −33.2 ps at FF)
+clocks        port skew only at the core reset register, +204.5 ps at SS
+              (as traced after the first route; grouped by b763cba); clock
+              slew passes (signoff-n: 147 pins at TT)
+electrical    slew over 320 ps on 36 pins at SS, 8 at TT, 4 at FF, worst
+              431.2 ps (signoff-n: 165 at SS, worst 790.1 ps)
+ir            stopped: a feed point of the committed list, (17.556, 12.04)
+              um on M9, lies on no VDD wire. pdngen laid three of the five
+              2.0 um straps that the grid stage asked for in every M9 bundle
+              (at 6 um pitch), without a warning, and the list was written
+              from the stage's log. Commit b391ad5 keeps the points that lie
+              on a strap of the database.
+power         passes, 115.27 mW (an estimate: the SRAM power is the stated
+              figure)
+============  ================================================================
+
+The own checks in the same make passed: check-floorplan, scan-sim and its
+selftest, check-port-skew, check-gating, check-slvt and check-reset-x (the
+summary was read while check-power-ratio, check-bank-duty and
+check-selftest had not yet been listed). Commit be9af2b drops the double
+width from the clock rule on every layer.
