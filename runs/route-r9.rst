@@ -201,6 +201,14 @@ power         passes, 115.27 mW (an estimate: the SRAM power is the stated
               figure)
 ============  ================================================================
 
+The own clock report on the final database with its extracted SPEF at SS
+(``make check-port-skew`` inside ``make signoff``)::
+
+   clk: 15312 registers, insertion delay min 199.0, mean 403.5, max 594.2 ps, skew 395.2 ps
+   clk: 0 register clock pins over 60 ps of slew, slowest 51.9 ps
+   clk: 345 port registers, -204.5 to +17.9 ps from the mean
+   reg_clk: 101 registers, insertion delay min 128.8, mean 133.1, max 136.1 ps, skew 7.3 ps
+
 The own checks in the same make passed: check-floorplan, scan-sim and its
 selftest, check-port-skew, check-gating, check-slvt and check-reset-x (the
 summary was read while check-power-ratio, check-bank-duty and
