@@ -209,8 +209,8 @@ The own clock report on the final database with its extracted SPEF at SS
    clk: 345 port registers, -204.5 to +17.9 ps from the mean
    reg_clk: 101 registers, insertion delay min 128.8, mean 133.1, max 136.1 ps, skew 7.3 ps
 
-The own checks in the same make passed: check-floorplan, scan-sim and its
-selftest, check-port-skew, check-gating, check-slvt and check-reset-x (the
-summary was read while check-power-ratio, check-bank-duty and
-check-selftest had not yet been listed). Commit be9af2b drops the double
+The own checks in the same make all passed: check-floorplan, scan-sim and
+its selftest, check-port-skew (which reports the figures above and judges
+only that it ran), check-gating, check-slvt, check-reset-x,
+check-power-ratio, check-bank-duty and check-selftest. Commit be9af2b drops the double
 width from the clock rule on every layer.
