@@ -98,11 +98,22 @@ check-floorplan-selftest: $(FLOW_BUILD)/place.odb
 		echo "check_floorplan passed a rotated macro"; exit 1; fi
 	grep -q "orientation" $(FLOW_BUILD)/logs/check_floorplan_selftest.log
 
+# the checks on the placed database read it and write only their own logs
+# and folders, so they run side by side
+FLOW_CI_STEPS := flow-ci-checks-func flow-ci-checks-shift flow-ci-early check-floorplan check-floorplan-selftest
+.PHONY: $(FLOW_CI_STEPS)
+
 flow-ci: $(FLOW_BUILD)/place.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk -j $(words $(FLOW_CI_STEPS)) $(FLOW_CI_STEPS)
+
+flow-ci-checks-func: $(FLOW_BUILD)/place.odb
 	$(call stage,flow/checks.tcl,checks_func)
+
+flow-ci-checks-shift: $(FLOW_BUILD)/place.odb
 	$(call stage,flow/checks.tcl,checks_shift,SDC_FILE=constraints/shift.sdc MODE=shift)
+
+flow-ci-early: $(FLOW_BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_CORES) --early $(FLOW_BUILD)/place.odb --out $(FLOW_BUILD)/signoff_early
-	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan check-floorplan-selftest
 
 # scan chains, clock tree, routing and finishing
 # these stages repair both corners
