@@ -62,9 +62,47 @@ global_route -start_incremental
 # earlier net of their domain (flow/port_clock.tcl); the moved branches
 # have no extracted wire until the route, so the figure after it is an
 # estimate
-set moved [rehang_late_port_registers $port_clock_margin $port_clock_reach $port_clock_distance_weight]
-puts [format "eco: %d clock buffers of port registers moved, worst port register offset now %+.1f ps" \
-  $moved [worst_port_register_offset]]
+# The moves are made only where the worst port register misses the
+# trigger, two thirds of the specification's port skew limit of 45.45 ps,
+# and are undone when the estimate after them is worse than before. In run
+# signoff-q the worst was +26.7 ps, within the limit, and the step hung six
+# leaf buffers on the output of u_out_buffer's head clock gate: its own
+# estimate read +61.7 ps after the moves, and sign-off read +95.8 ps at SS
+# on 64 port registers.
+set port_clock_trigger 30.0
+set worst_before [worst_port_register_offset]
+if {abs($worst_before) > $port_clock_trigger} {
+  set inputs {}
+  foreach inst [$block getInsts] {
+    if {[is_clock_buffer $inst]} {
+      set input [$inst findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        dict set inputs [$inst getName] [[$input getNet] getName]
+      }
+    }
+  }
+  set moved [rehang_late_port_registers $port_clock_margin $port_clock_reach $port_clock_distance_weight]
+  set worst_after [worst_port_register_offset]
+  if {abs($worst_after) > abs($worst_before)} {
+    set undone 0
+    dict for {name net_name} $inputs {
+      set input [[$block findInst $name] findITerm A]
+      if {[[$input getNet] getName] ne $net_name} {
+        $input disconnect
+        $input connect [$block findNet $net_name]
+        incr undone
+      }
+    }
+    puts [format "eco: %d clock buffers of port registers moved and %d moved back, since the estimate after\
+      the moves, %+.1f ps, was worse than %+.1f ps before" $moved $undone $worst_after $worst_before]
+  } else {
+    puts [format "eco: %d clock buffers of port registers moved, worst port register offset now %+.1f ps" \
+      $moved $worst_after]
+  }
+} else {
+  puts [format "eco: no clock buffer of port registers moved, since the worst port register, %+.1f ps,\
+    is within the trigger of %.1f ps" $worst_before $port_clock_trigger]
+}
 repair_clock_slew $clock_slew_limit $clock_slew_reach $clock_repeater_buffer clkslew
 # long wires that the global route bent round the keep-out break the slew
 # and capacitance limits first (route-r2: 305 ps at a flop's output, 226 ps
