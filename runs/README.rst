@@ -492,6 +492,36 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 
      - 50,583
      - cts-r4
+   * - signoff-o, ECO route and sign-off
+     - fc2ea0c with dc7715a and 59d48aa (branch ``run/signoff-o``, commit 20c599e)
+     - the ECO's route (three attempts, two stopped on DRT-1231), finishing, views and ``signoff run``; SIGNOFF FAIL, 19 passed; sign-off's timing, extracted
+     - −101.6 (212 endpoints)
+     - −6.686
+     - −118.1 (SS)
+     - 
+     - 32 after the ECO's route; sign-off: 6 open clock nets, 1,459 spacing markers on M4
+     - 50,583
+     - route-r9
+   * - signoff-q
+     - a77db51, clean clone; b391ad5's feed points before sign-off (branch ``run/signoff-q``, commit 2905ed8)
+     - one ``make signoff``, 5 h 15 min; SIGNOFF FAIL, 21 passed, open drc (M6/M7.W.3), slack and clocks (port skew +95.8 ps); sign-off's timing, extracted
+     - −71.2 (73 endpoints)
+     - −1.091
+     - −26.3 (SS)
+     - 0, after 9 extra iterations
+     - 0 after the first route (iteration 5) and after the ECO's route; sign-off routing passes
+     - 50,583
+     - route-r10
+   * - signoff-r
+     - be9af2b, clean clone, advanced to 5144362 before its ECO
+     - one ``make signoff``: placement to global route when this was written; global-route parasitics after its repair
+     - −76.7 (−141.4 before the repair)
+     - 
+     - +4.9 (−13.4 before)
+     - 0
+     - 
+     - 50,583
+     - route-r10
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
@@ -500,7 +530,10 @@ hold repair deal with. The layout picture ``place.png`` is the placed database o
 ``make picture`` recipe run by hand on that database).
 The picture ``route.png`` is the routed database after the ECO of run
 signoff-n (commit da49e43), drawn by ``flow/picture.tcl`` with
-``PICTURE_ODB`` set to that run's ``eco.odb``. The picture ``route-n.png`` is the
+``PICTURE_ODB`` set to that run's ``eco.odb``. The README's picture
+``layout.png`` is the final database of run signoff-q, drawn by ``make
+layout-picture``, and ``congestion-q.png`` that run's global route, drawn
+by ``make congestion-picture``. The picture ``route-n.png`` is the
 first detailed route of run signoff-n (commit da49e43, before its ECO),
 drawn the same way from that run's ``detail_route.odb``; its 15 um M9
 straps cover most of the die. Rows eco-k, signoff-k and partial-k

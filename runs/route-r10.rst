@@ -67,5 +67,93 @@ head clock). Its figure after the moves, +61.7 ps, is read with the moved
 nets unrouted and without parasitics, so it is not a measurement; the
 extracted figure comes from sign-off.
 
-Not yet known: the ECO's route, the GDS, the views and the sign-off of
-this run. The run goes on.
+ECO route and finishing
+-----------------------
+
+The ECO's route (1,641 nets without a wire) stopped once on DRT-1231,
+in iteration 0 after 1,507 s, at ``u_box_loop.add_b[32]$_DFF_P_/SE``, a
+scan enable pin of a flop that the ECO did not touch. The stage freed the
+18 wires round that pin and ran again (1,659 nets without a wire), and the
+second attempt ran iterations 0 to 8 in 3,323 s, peak 24.5 GB, and left no
+violation::
+
+   5,155  253  117  13  3  3  0
+
+Finishing, the GDS and the views followed, each Liberty view and its early
+view in a session with one corner loaded. Before the sign-off began, the
+clone took commit b391ad5's feed-point list (the cherry-pick 2905ed8 on
+a77db51, branch ``run/signoff-q``), which changes no stage.
+
+Sign-off
+--------
+
+``signoff run`` took 2,623 s on 6 threads. Its last line::
+
+   SIGNOFF FAIL pme_engine (not signed off): 21 passed; failed: routing,
+   lvs, electrical; open: drc, slack, clocks
+
+routing, lvs and electrical fail only because nothing fails under their
+pending rows any more ("remove the row"); the rows are removed.
+
+============  ================================================================
+check         signoff-q (signoff-o, fc2ea0c, before it)
+============  ================================================================
+routing       passes: no open net and no rule violation; the note says that
+              nets of the clock rule were held to the LEF's spacing (6 open
+              clock nets, 1,459 Metal Spacing on M4 and 243 on M5, 399 Rect
+              Only)
+lvs           passes (1 short, 6 opens)
+parasitics    passes (6 nets with partial parasitics)
+electrical    passes (slew over 320 ps on 36 pins at SS)
+drc           open: M6.W.3 on 24 markers and M7.W.3 on 2, a width that is
+              an even multiple of the minimum, at the double-width clock
+              wires on M6 and M7, on 108 of the 540 windows (W.3 and AUX.3
+              on M4 to M7); M9.W.5 passes
+slack         setup −71.2 ps at SS in func on 73 endpoints, lane 1's
+              accumulator, ``weight_significand_stage1`` to
+              ``magnitude_stage2`` (−101.6 ps on 212); hold −26.3 / −15.9 /
+              −15.6 ps at SS / TT / FF on 24 / 17 / 30 endpoints,
+              ``u_out_buffer.g_entry`` to ``out_data`` (−118.1 ps on the
+              wide spline leaf)
+clocks        port skew +95.8 / +65.2 / +49.3 ps at SS / TT / FF on up to 64
+              ``u_out_buffer`` port registers, against 45.45 ps (the core
+              reset register at +204.5 ps); clock slew passes
+ir            passes: VDD 1.05% (7.4 mV), VSS 1.93% (13.5 mV) at 117.16 mW,
+              static, from 270 and 165 feed points (stopped on a feed point
+              off the straps); an estimate, since the SRAM power is the
+              stated figure
+power         passes, 117.16 mW (115.27 mW), an estimate for the same reason
+============  ================================================================
+
+The own clock report on the final database with its extracted SPEF at SS::
+
+   clk: 15312 registers, insertion delay min 364.0, mean 394.3, max 490.1 ps, skew 126.1 ps
+   clk: 0 register clock pins over 60 ps of slew, slowest 55.2 ps
+   clk: 345 port registers, -30.3 to +95.8 ps from the mean
+   reg_clk: 101 registers, insertion delay min 129.7, mean 134.1, max 137.0 ps, skew 7.3 ps
+
+(signoff-o: 199.0 to 594.2 ps, mean 403.5, skew 395.2 ps; signoff-n: 379.8
+to 646.5 ps, mean 444.2.) The tree stage read 407.8 to 464.7 ps, mean
+432.7; the final mean is 8.9% below it. The latest registers are the
+``u_out_buffer`` port registers that the ECO's port register step made
+late: before it, on the first route's parasitics, the worst port register
+was +26.7 ps, within the limit. That step hung six of their leaf buffers
+on the output of the head clock gate, and its own estimate after the
+moves read +61.7 ps. Commit 5144362 runs the step only above 30 ps and
+undoes moves that its estimate reads worse; a copy of the ECO with a
+10 ps trigger on this run's first route moved the 9 buffers and restored
+them.
+
+Run time
+--------
+
+Placement took 1,441 s, of which global placement took 1,365 s (a
+scratch copy of the stage on this run's scan database, 4 threads, with
+the commands timed): the same time as the run's 8 threads, so global
+placement's timing- and routability-driven passes, not the threads, set
+the stage's time. From the start of the make to sign-off's last line took 5 h 15 min (the
+stage logs' times: synthesis 3 min, placement 24 min, the tree and its
+repair 18 min, global route 24 min, detailed route 100 min, the ECO 6 min
+and its route 81 min in two attempts, finishing to the views 10 min, and
+sign-off 44 min), within the 5-hour aim only without the ECO route's
+failed attempt. The router peaked at 24.5 GB, in the ECO's route.

@@ -89,17 +89,17 @@ designed. The latest register (527.2 ps) was not traced. Commit b763cba
 puts the flops without scan into the register groups, which took them to
 within the other registers' range at the tree stage (run cts-w).
 
-======================================  ==================  ==================
-ECO on the first route's parasitics     signoff-n (da49e43) signoff-o
-======================================  ==================  ==================
-setup WNS / hold WNS before the repair  −296.1 / −145.8 ps  −86.6 / −80.4 ps
-setup WNS after the repair              −119.8 ps           −38.4 ps (9
-                                                            endpoints)
-hold WNS after the repair               +5.0 ps             +5.0 ps
-hold buffers of the ECO                 4,622               757
-cells changed, nets rerouted            every wire          2,394 cells, 3,793
-                                                            wires destroyed
-======================================  ==================  ==================
+======================================  ====================  ==================
+ECO on the first route's parasitics     signoff-n (da49e43)   signoff-o
+======================================  ====================  ==================
+setup WNS / hold WNS before the repair  −296.1 / −145.8 ps    −86.6 / −80.4 ps
+setup WNS after the repair              −119.8 ps             −38.4 ps (9
+                                                              endpoints)
+hold WNS after the repair               +5.0 ps               +5.0 ps
+hold buffers of the ECO                 4,622                 757
+cells changed, nets rerouted            every wire            2,394 cells, 3,793
+                                                              wires destroyed
+======================================  ====================  ==================
 
 The worst setup endpoint after the ECO is ``u_lane[1].u_lane.u_magnitude.y[26]``.
 
