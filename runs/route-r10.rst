@@ -144,6 +144,32 @@ undoes moves that its estimate reads worse; a copy of the ECO with a
 10 ps trigger on this run's first route moved the 9 buffers and restored
 them.
 
+The worst setup path
+--------------------
+
+A report of the worst path on the final database (scratch script, SS,
+once with the views' SPEF of the flow's extraction and once with
+sign-off's SS SPEF: both −71.2 ps, so the two extractions agree) runs
+from ``u_accumulator.lane[1].weight_significand_stage1[7]`` to
+``magnitude_stage2[66]``. Two things make it miss:
+
+- clock skew: the launching flop's clock pin arrives at 415.6 ps, through
+  branch 17 (west south-west) and the lane-1 stage-1 gate copy; the
+  capturing flop's at 346.6 ps (1,255.6 − 909.0), through branch 15 (west
+  south-east), three balance buffers and the stage-2 gate copy. The
+  capture is 69.0 ps early (9.3 ps of it given back as reconvergence
+  pessimism), nearly the whole miss; the tree stage had put every
+  register between 407.8 and 464.7 ps.
+- two long nets: placement buffer ``place14916`` (BUFx12) drives 54.8 fF,
+  and the next pin, of ``_191192_`` (AO22x2), sees 139.4 ps of wire and
+  cell delay at 1.7 fF of load; ``_191356_`` (AOI21x1) drives 15.2 fF at
+  162.6 ps of slew.
+
+The ECO had read −4.2 ps on the first route's parasitics with its changes
+estimated, and its log warns that some nets had no estimated parasitics
+(EST-0027, wire load models used). The difference to sign-off's −71.2 ps
+has not been traced further.
+
 Run time
 --------
 
