@@ -237,7 +237,9 @@ def bump_counts(path):
     counts = {}
     for line in read_lines(path):
         if re.match(r"pdn: \d+ \w+ bumps", line):
-            match = re.fullmatch(r"pdn: (\d+) (VDD|VSS) bumps", line)
+            # the grid stage names each rail's bumps and the feed points that it
+            # printed for them
+            match = re.fullmatch(r"pdn: (\d+) (VDD|VSS) bumps(?:, \d+ source points)?", line)
             if not match:
                 unparsed(path, line)
             counts[match.group(2)] = int(match.group(1))

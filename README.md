@@ -12,14 +12,13 @@ project's own OpenROAD stages.
 
 ![layout](runs/layout.png)
 
-The final database of run signoff-n (a clean clone of commit da49e43),
-drawn by `make layout-picture`: standard cells coloured by unit, the nine
-SRAM macros outlined (lane 0's banks on the north edge, lane 1's and the
-moduli table on the south edge), the first seven buffer levels of the
-`clk` tree in yellow, and the legend in the empty TSV keep-out, with the
-supply grid left out. runs/route.png shows the same database with its
-grid, and runs/congestion-n.png the global-route congestion of that run
-at the keep-out's west corners (`make congestion-picture`).
+The final database of run signoff-q (see below), drawn by `make
+layout-picture`: standard cells coloured by unit, the nine SRAM macros
+outlined (lane 0's banks on the north edge, lane 1's and the moduli table
+on the south edge), the first seven buffer levels of the `clk` tree in
+yellow, and the legend in the empty TSV keep-out, with the supply grid left
+out. runs/congestion-q.png shows the global-route congestion of the same
+run at the keep-out's west corners (`make congestion-picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -28,41 +27,46 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Placement figures are from run ci-r2 (commit 95a202a, `make flow-ci` in a
-clean clone, after run ci-r1 of `.ci/run` at 4419e4a), the bench figures
-from commit 6e24448. Timing is at SS (909 ps,
-27 ps uncertainty, 5% OCV, 10% on the SRAMs) on the placed database with
-estimated parasitics and ideal clocks. The SRAM views are typical only, so
-every figure that rests on their timing is an estimate.
+Every figure in the table is from run signoff-q, one `make signoff
+FLOW_CORES=8 THREADS=6 SIGNOFF_FLAGS=--record` in a clean clone of commit
+a77db51, into which the feed-point list of b391ad5 (which changes no
+stage) was taken before its sign-off began (branch `run/signoff-q`,
+commit 2905ed8), unless the row names another run. Its record is
+runs/route-r10.rst. Timing is `signoff`'s, at SS (909 ps), TT and FF with
+27 ps uncertainty, 5% OCV (10% on the SRAMs) and the parasitics extracted
+from the layout. The SRAM views are typical only, so every figure that
+rests on their timing or power is an estimate.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup at SS, placed | WNS no worse than −45 ps | WNS −1.8 ps, TNS −4 ps | ci-r2 |
-| Setup and hold after the clock tree, placement parasitics | — | setup WNS −16.9 ps, TNS −0.083 ns; hold WNS −0.5 ps, 2,619 hold buffers | cts-f, cb16cd0 (RTL b5c527d) |
-| Port skew after the clock tree (own script) | 30 ps from the clock's mean, the tree's aim | `clk` +34.2 ps at SS (14 late `u_out_buffer` flops, missed), 29.7 ps at FF; `reg_clk` −6.3 ps | cts-f, cb16cd0 |
-| Insertion delay after the clock tree, `clk` / `reg_clk` at SS | — | 386.8 to 570.0 ps, mean 465.0 / 130.9 to 141.0 ps | cts-f, cb16cd0 |
-| Port skew on the final database (own script, extracted parasitics) | 45.45 ps, judged by `signoff` clocks; the own script reports it | `clk` +108.3 ps at SS and +90.6 ps at FF (the same 14 `u_out_buffer` flops, missed), and 80 `u_input` flops −30.0 to −34.9 ps at SS; `reg_clk` −4.8 ps; `signoff` clocks: +108.3 / +97.6 / +90.6 ps at SS / TT / FF against 45.45 ps (signoff-k: +88.4 / +81.3 / +76.8) | signoff-n, da49e43 |
-| Insertion delay on the final database, `clk` / `reg_clk` at SS | — | 379.8 to 646.5 ps, mean 444.2 / 129.0 to 137.6 ps | signoff-n, da49e43 |
-| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 (15,401 flops) on the final netlist; the selftest's crossed chains fail | signoff-n, da49e43 |
-| Global route overflow | none | 0, after 71 minutes of iterations with half of M2 and 35% of M3 reserved; worst slack with its parasitics −238.7 ps setup, −76.0 ps hold, no repair (grt-f: −317.5 and −99.0); with the settings of da49e43, 421 after 3 extra iterations, 304 of 393 report units at the keep-out's south-west corner, and 0 after 99 (5,439 s), worst slack with its parasitics −289.1 ps setup, −130.9 ps hold, no repair | grt-h, 84c3c89; grt-q, da49e43 settings on the tree of 87ea287; signoff-n, da49e43 |
-| Detailed route | no violation | After the ECO, every wire routed again from the guides: 1,152 router violations after iterations 0 to 5 (2 h 53 min on 10 threads), 950 within 15 um of the keep-out's south-west corner and 196 of its north-west corner, 1,113,293 um (eco-k: 248 after 13 iterations); no antenna violation (the kit has no antenna rules) | signoff-n, da49e43; eco-k, f3aad44 |
-| Setup and hold after routing, extracted parasitics | WNS 0 | ECO on the first route's parasitics: −296.1 ps setup, −145.8 ps hold before; −119.8 ps setup (435 endpoints), +5.0 ps hold after its repair, before the ECO's routing | signoff-n, da49e43 |
-| Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | FAIL: 21 checks pass (ir, power, mutants among them); drc fails M9.W.5 (M9 at most 2.0 um) at the 14 M9 straps of 15 um, since split in 5040eec; open: routing (33 rule items) and lvs (57 shorts) at the keep-out's west corners; slack (setup −200.2 ps on 1,073 endpoints; hold −33.2 ps at FF on 23); clocks (port skew +108.3 ps; clock slew at TT up to 154.6 ps on 147 pins); electrical (165 slew pins at SS); the deck ran on 108 of 540 windows | signoff-n, da49e43 |
-| Share of 2,048 points | 1,060 cycles | 1,060 | bench, 6e24448 |
-| Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) | bench, 6e24448 |
-| Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat | bench, 6e24448 |
-| Cells | about 52,000 | 127,574 before scan (missed, see runs/synth-lanes.rst) | cts-f synthesis, b5c527d |
-| Utilization, cells and macros over the core less the keep-out | 54% | 53.1% (die 266.112 x 190.080 um, the frozen outline) | cts-f floorplan, b5c527d |
-| Placed utilization by region (west, below, east of and above the keep-out) | west not much above the die | die 45.9%, west 45.7%, below 50.5%, east 43.3%, above 44.9% | ci-r2 |
-| Clock-gated flops | at least 92% | 97.35% on the final netlist | signoff-n, da49e43 |
-| SLVT cells | at most 35% | 8.65% on the final netlist | signoff-n, da49e43 |
-| Bank enable, full load / idle | at most 30% / none | 24.14% for every bank / none in the idle run, gate-level activity of the final netlist | signoff-n, da49e43 |
-| Idle and half-rate power over full load | at most 15% and 60% | 6.09% and 57.76% of full-load standard-cell power at TT on the final netlist with extracted parasitics; `signoff` power 113.9 mW with the SRAMs (an estimate: typical-only SRAM views) | signoff-n, da49e43 |
-| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.61% (11.3 mV), VSS 1.62% (11.3 mV) at 113.9 mW on the final database with the grid of da49e43 (15 um M9 straps, which break M9.W.5; an M8 strap every 3.125 um) (met; an estimate, since the SRAM power is the stated figure); with the bundled M9 straps of 5040eec, grid stage run again on that database, VDD 1.26% (8.8 mV), VSS 1.51% (10.6 mV), the feed points now on every strap under a bump; earlier VDD 5.06%, VSS 9.18% with the first grid | signoff-n, da49e43; ir-b, 5040eec; signoff-k, 5bdcc23 |
-| No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist (the RTL does not compile in Icarus, see below) | signoff-n, da49e43 |
-| Line and branch coverage | 90% | 98.32% and 96.88% | coverage and mutants, b5c527d |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (the testbench's rounding run and longer core resets) | mutants-r3, 804b9dc; the same in signoff-n |
-| `signoff --early` on the placed database | PARTIAL with no failure | PARTIAL, lock, placement, constrained, exceptions and sdc pass | ci-r2 |
+| Target | Limit | Result |
+|---|---|---|
+| Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | FAIL: 21 checks pass; routing, lvs and electrical fail only because nothing fails under their pending rows any more (the rows are removed since); open: drc, slack, clocks |
+| Setup at SS | WNS 0 | −71.2 ps on 73 of 32,131 endpoints, lane 1's accumulator (`weight_significand_stage1` to `magnitude_stage2`) |
+| Hold at SS / TT / FF | WNS 0 | −26.3 / −15.9 / −15.6 ps on 24 / 17 / 30 endpoints, `u_out_buffer.g_entry` to `out_data`, in both modes |
+| Port skew, `clk` at SS / TT / FF | 45.45 ps | +95.8 / +65.2 / +49.3 ps on up to 64 `u_out_buffer` port registers (missed), which the ECO's port register step made late from +26.7 ps before it; `reg_clk` −4.5 ps |
+| Clock slew at TT | 60 ps at register clock pins | passes; at SS no register clock pin over 60 ps, the slowest 55.2 ps (own report) |
+| `clk` insertion delay and skew at SS (own report) | skew about 60 ps, mean under 400 ps | 364.0 to 490.1 ps, mean 394.3, skew 126.1 ps (missed); tree stage 407.8 to 464.7 ps, mean 432.7 |
+| Hold buffers | about 460 | 1,186: 868 at the tree, 261 at global route, 57 in the ECO (missed) |
+| Global route | no overflow | none, after 9 extra iterations; setup −68.8 ps and hold +4.7 ps after its repair |
+| Detailed route | no violation | first route clean after iteration 5 (1 h 40 min on 8 threads, peak 22.8 GB); the ECO's route clean after iteration 8, in a second attempt; `signoff` routing passes |
+| drc (the kit's deck, 108 of 540 windows) | no violation | M6.W.3 (24) and M7.W.3 (2) at the double-width clock wires (open); M9.W.5 passes with the bundled M9 straps |
+| lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) | no short or open | passes |
+| Electrical (slew, capacitance) | the Liberty and SDC limits | passes |
+| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.05% (7.4 mV), VSS 1.93% (13.5 mV) at 117.16 mW (an estimate) |
+| `signoff` power at full load | — | 117.16 mW with the SRAMs' stated power (an estimate) |
+| Idle and half-rate power over full load | at most 15% and 60% | 10.90% and 61.04% of full-load standard-cell power (75.2 mW) at TT, gate-level activity on the final netlist with extracted parasitics; half-rate missed, check-power-ratio fails (signoff-o: 9.16% and 59.43%; signoff-n: 6.09% and 57.76%); doc/power.rst |
+| Bank enable, full load / idle | at most 30% / none | 24.14% for the worst of 8 banks / none in the idle run |
+| Clock-gated flops | at least 92% | 97.35% |
+| SLVT cells | at most 35% | 10.17% |
+| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 chains, 15,401 flops, on the final netlist; the selftest's crossed chains fail |
+| No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist |
+| Share of 2,048 points | 1,060 cycles | 1,060 |
+| Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) |
+| Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat (the bench's check, passing in signoff-q) |
+| Line and branch coverage | 90% | 98.32% and 96.88% |
+| Mutants caught, all / control | 85% / 70% | 27 of 30 (90%) / 17 of 20 (85%); the six survivors are listed below |
+| Cells | about 52,000 | 127,560 after synthesis (missed, see runs/synth-lanes.rst) |
+| Die area | 49,600 to 50,600 um2 | 50,583 um2 (266.112 x 190.080 um) |
+| `make signoff` from a clean clone | about 5 hours | 5 h 15 min on 8 threads, 25 minutes of it a stopped attempt of the ECO's route |
 
 The four-state reset check runs on the synthesized netlist, because Icarus
 cannot compile two constructs of `rtl/fp_exp.sv` (a part-select of a function
@@ -70,76 +74,63 @@ result and an unpacked-array default). The RTL is frozen at commit b5c527d
 (the outline is in the plan's floorplan section); from there on an RTL
 change needs a reason from a report, a review or a failing test.
 
-The design is not signed off. Run signoff-n is one `make signoff` in a
-clean clone of commit da49e43: synthesis, scan, the clock tree, global
-routing with no overflow, a first detailed route, the ECO on its extracted
-parasitics, the ECO's route of every wire from the guides, finishing, the
-GDS, the hand-off views (each Liberty view in a session with one corner
-loaded), the full `signoff run` in both modes and the own checks. The
-clone was advanced twice while the run stood between stages, to 7aff7d0
-(which only makes the ECO route's last iteration a make variable, run here
-with `ECO_ROUTE_END_ITER=5`) and to 8862a2b (records only); a working
-session's end stopped the ECO route once, and make went on from the
-stage that had not finished (runs/route-r6.rst, runs/route-r7.rst). Its
-sign-off is FAIL: 21 checks pass, drc fails on M9.W.5 at the 15 um M9
-straps, and routing, lvs, slack, clocks and electrical stay open with the
-figures in the table and in `signoff/pending`.
+The design is not signed off. What stays open, with its best figure and
+cause (the rows of `signoff/pending`):
 
-What the run showed, and what has changed since:
+- drc: the deck forbids a width that is an even multiple of the minimum
+  and bends of wide wires, and the clock rule drew double-width trunk
+  wires on M6 and M7 (on M4 to M7 in run signoff-o, whose deck also failed
+  AUX.3). Commit be9af2b keeps every clock wire at minimum width with
+  double spacing. Run signoff-r, a clean `make signoff` of that commit,
+  was in its detailed route when this was written.
+- clocks and hold: before the ECO, on the first route's parasitics, the
+  worst port register was +26.7 ps from the mean. The ECO's port register
+  step still moved 9 leaf buffers, 6 of them onto the output of
+  `u_out_buffer`'s head clock gate, and made those registers up to 95.8 ps
+  late, which also gives the hold misses into `out_data`. Commit 5144362
+  runs that step only above 30 ps and undoes moves that its estimate reads
+  worse (in signoff-r's clone before its ECO).
+- setup: −71.2 ps at SS in lane 1's accumulator, after the ECO's estimate
+  of −4.2 ps on the first route's parasitics (signoff-o: −101.6 ps after
+  −38.4 ps). On the worst path the capture clock arrives 69.0 ps before
+  the launch clock (branch 15 through three balance buffers against
+  branch 17), where the tree stage read every register within 57 ps;
+  the extracted skew over all registers is 126.1 ps against an aim of
+  about 60. The tree stage's estimates and the extracted arrivals still
+  disagree by branch.
+- The ECO's route can stop on a pin without an access point (DRT-1231) at
+  a flop that the ECO did not touch; the stage then frees the wires round
+  that pin and routes again (25 minutes lost in signoff-q, 2 h in
+  signoff-o).
+- Half-rate power: 61.04% of full load against 60% (check-power-ratio
+  fails). The clock tree draws 21.5 mW of the 75.2 mW at full load and
+  14.7 mW at half rate (68.7%), since the trunk, the branches and the
+  1,373 balance buffers ahead of the clock gates run in every cycle; the
+  gate copies of b763cba and a77db51 raised the ratio from 57.76%
+  (signoff-n) to 59.43% (signoff-o) and 61.04%. Not yet changed.
+- Cells: 127,560 against the specification's estimate of about 52,000,
+  and the locked cells limit of 104,000 is twice that estimate.
+- Mutants that the bench does not catch in signoff-q (each still wants a
+  better test): `u_input.walk_enable` with the overrun term stuck at 1
+  (rtl/pme_input.sv:103); bit 23 of an exponent sum in `u_box_loop.u_exp`
+  stuck at 0 (rtl/fp_exp.sv:103); the register read clock gate's enable
+  stuck at 1 (rtl/clock_gate.sv:8); in control logic, a reset constant of
+  `u_box_loop.recip_valid` inverted (rtl/pme_box_loop.sv:1376), the
+  `!tensor_busy` term of `tensor_accept` stuck at 1
+  (rtl/pme_box_loop.sv:146), and the reset of `out_valid`'s conversion
+  stuck at 0 (rtl/pme_out_buffer.sv:131).
 
-- The deck allows no M9 shape over 2.0 um. Commit 5040eec lays each M9
-  strap as a bundle of 2.0 um straps 1.0 um apart; the
-  grid stage of that commit, run again on signoff-n's final database
-  (run ir-b), drops VDD 1.26% and VSS 1.51%, within 2.4%.
-- The router's last violations and shorts lay at the keep-out's west
-  corners, where 270 nets were detoured round it. Global placement now
-  keeps the band east of the keep-out empty and thins its corners by
-  partial blockages (commit 431cbbc), and the design is routed once, with
-  timing repaired after global routing and an ECO that routes only the
-  nets it changes.
-- Run signoff-o, a clean `make signoff` of these stages at fc2ea0c
-  (runs/route-r9.rst), detoured 51 nets, and its global route had no
-  overflow after 10 extra iterations. The stage took 24 minutes against
-  91, with setup at −68.4 ps and hold at −102.7 ps after its repair. Its
-  global-route congestion no longer shows the south-west corner's hot spot
-  (runs/congestion-o.png against runs/congestion-n.png). The detailed
-  route peaked at 26.1 GB against 43.7 GB and left 412 violations after
-  21 iterations (4 h 27 min on 10 threads), none at the keep-out's
-  corners. Most were Rect Only shapes of double-width clock wires on M4
-  and M5, which commit a364192 no longer widens there. On the extracted
-  parasitics of that route, the ECO took setup from −86.6 to −38.4 ps and
-  hold from −80.4 to +5.0 ps with 757 hold buffers (signoff-n: −296.1 to
-  −119.8 ps, −145.8 to +5.0 ps, 4,622 buffers). `clk` insertion there
-  was 402.9 ps on average, with the port registers within −16.5 to +17.9
-  ps of the mean except the core reset register, 204 ps early. The run's
-  ECO route, GDS, views and sign-off had not finished when this was
-  written.
-- The clock tree is rebuilt from a laid trunk with branches round the
-  keep-out, clock gate copies beside their registers and one balancing
-  step, with the estimates fitted to signoff-n's extracted parasitics
-  (runs/cts-r3.rst). In signoff-o the tree stage put the `clk` registers
-  at 400.6 to 466.9 ps (mean 431.2), once the east branches got their own
-  first buffer (runs/cts-r4.rst, 124 ps of spread before). The tree stage
-  now also reorders the scan chains by clock entry and halves wide gate
-  groups down to four registers (commits babcb0d and 430955f), which took
-  the tree stage's hold buffers from 1,821 to 938 on the same placement
-  (run cts-v) and hold after global routing from −102.7 to +1.7 ps, with
-  setup there at −101.3 ps against −68.4 ps (run grt-v). These commits
-  have not been routed.
-- The Liberty views now carry the block's derates, and each corner has an
-  early view with the earliest clock-to-output delays. Written by the new
-  views script from signoff-n's database, their setup, hold and early
-  output arcs equal the block's own port timing at 5 fF, and the late
-  output arcs are 6 to 16 ps pessimistic (doc/integration.rst). No `make
-  views` of a full run has used the script yet.
-- A clean `make signoff` of commit b0ae6c9 (run signoff-p), with these
-  tree changes and the narrower clock rule, reached global routing with no
-  overflow and −64.6 ps setup and −6.0 ps hold after the repair there. Its
-  detailed route had begun when this was written.
+Run signoff-o (fc2ea0c, runs/route-r9.rst) is the run before: its
+double-width clock wires on M4 and M5 left 412 router violations, 6 open
+clock nets and 1,459 spacing markers at sign-off, and its grid's feed
+points stopped the drop analysis (pdngen had laid three of the five
+straps of each M9 bundle, which commit b391ad5 reads from the database).
+Run signoff-n (da49e43, runs/route-r7.rst) is the first full sign-off,
+with setup at −200.2 ps, 1,152 router violations and 57 shorts.
 
 Runs marked "database not kept" were made on a machine that was replaced
-before their databases could be rebuilt. Every open item stands in
-`signoff/pending` or `tb/pending`.
+before their databases could be rebuilt. Every open sign-off item stands
+in `signoff/pending`.
 
 ## Test
 
@@ -149,10 +140,13 @@ runs the reference model's own checks, the unit benches, a Verilator lint
 of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
-`signoff run --early` on the placed database and the floorplan check. On
-commit 1cd0086 a clean clone's CI took 2,184 s (36 min) with an empty
-HOME: the bench 238 s and the mutants 492 s, both beside the flow, whose
-placement takes most of its 2,184 s.
+`signoff run --early` on the placed database and the floorplan check,
+these last checks side by side. On commit bea123c a clean clone's CI took
+2,207 s (37 min) with an empty HOME: the bench 257 s and the mutants
+538 s, both beside the flow, whose placement took 1,612 s of it. Global
+placement is about 95% of the placement stage, and took as long on 4
+threads as on 8 (runs/route-r10.rst), so CI stays well above its aim of
+20 minutes.
 
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth` (`LANES=1` for the sizing run), `make floorplan`, `make place`,
@@ -165,15 +159,11 @@ repair), `make route` (global and detailed), `make finish` (ECO, fill),
 `make gds`, `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC),
 `make scan-sim` and `make scan-sim-selftest`, and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run` in both modes and the own
-checks, and writes `build/signoff/summary.txt`. It has not yet
-finished in one working session: in run signoff-n synthesis to the
-repaired clock tree took 36 minutes, global routing 91 minutes, a first
-detailed route 39 minutes and the ECO's route of every wire 3 hours on 10
-threads, and finishing, GDS, views and the sign-off run about 65 minutes.
-The stages of commit 431cbbc route once and let the ECO route only the
-nets that it changes. In run signoff-o the global route stage took 24
-minutes with its repair, and the detailed route about 3 hours for 16
-iterations on 10 threads. `ROUTE_END_ITER` (default 20) and
+checks, and writes `build/signoff/summary.txt`. In run signoff-q it took
+5 h 15 min on 8 threads (runs/route-r10.rst): placement 24 minutes, the
+tree and its repair 18, global routing 24, the detailed route 100, the
+ECO 6 and its route 81 (two attempts), finishing to the views 10 and the
+sign-off run 44. `ROUTE_END_ITER` (default 20) and
 `ECO_ROUTE_END_ITER` (default 8) set the last iteration of each detailed
 route. `make power-report` writes doc/power.rst from a run's outputs, and
 `make liberty-ports` compares the Liberty views' port timing with the
