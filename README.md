@@ -105,9 +105,10 @@ cause (the rows of `signoff/pending`):
 - Half-rate power: 61.04% of full load against 60% (check-power-ratio
   fails). The clock tree draws 21.5 mW of the 75.2 mW at full load and
   14.7 mW at half rate (68.7%), since the trunk, the branches and the
-  1,373 balance buffers ahead of the clock gates run in every cycle; the
-  gate copies of b763cba and a77db51 raised the ratio from 57.76%
-  (signoff-n) to 59.43% (signoff-o) and 61.04%. Not yet changed.
+  1,373 balance buffers ahead of the clock gates run in every cycle. The
+  ratio rose from 57.76% (signoff-n) to 59.43% (signoff-o) and 61.04%
+  while the tree gained gate copies and groups (b763cba, a77db51); the
+  split by kind of the three runs has not been compared. Not yet changed.
 - Cells: 127,560 against the specification's estimate of about 52,000,
   and the locked cells limit of 104,000 is twice that estimate.
 - Mutants that the bench does not catch in signoff-q (each still wants a
