@@ -183,3 +183,17 @@ repair 18 min, global route 24 min, detailed route 100 min, the ECO 6 min
 and its route 81 min in two attempts, finishing to the views 10 min, and
 sign-off 44 min), within the 5-hour aim only without the ECO route's
 failed attempt. The router peaked at 24.5 GB, in the ECO's route.
+
+Run signoff-r
+-------------
+
+Run signoff-r is ``make signoff FLOW_CORES=8 THREADS=6 SIGNOFF_FLAGS=--record``
+in a clean clone of commit be9af2b (every clock wire at minimum width with
+double spacing, rule ``clock_1w2s``), advanced to 5144362 while its
+detailed route had not begun, so that its ECO runs with the port register
+guard; the commits in between change no stage before the ECO. Its tree
+stage came out as signoff-q's (the rule changes no estimate): 868 hold
+buffers at the tree; global route with no overflow, setup −141.4 ps and
+hold −13.4 ps before its repair, −76.7 ps and +4.9 ps after it, with 249
+hold buffers. Its detailed route had 39,681 violations after iteration 0
+(signoff-q: 39,631) when this was written; the run goes on.
