@@ -13,42 +13,39 @@ import sys
 if len(sys.argv) != 4:
     sys.exit("usage: bump_sources.py PDN_LOG STRAPS OUTPUT_TOML")
 
-points = {"VDD": [], "VSS": []}
-counts = {}
-with open(sys.argv[1]) as log:
-    for line in log:
-        line = line.strip()
-        match = re.fullmatch(r"pdn: source (VDD|VSS) (M\d) (-?\d+\.\d+) (-?\d+\.\d+)", line)
-        if match:
-            points[match.group(1)].append((match.group(2), match.group(3), match.group(4)))
-            continue
-        match = re.fullmatch(r"pdn: \d+ (VDD|VSS) bumps, (\d+) source points", line)
-        if match:
-            counts[match.group(1)] = int(match.group(2))
-            continue
-        if line.startswith("pdn: source"):
-            sys.exit(f"bump_sources: unparsed line in {sys.argv[1]}: {line}")
+def read_listing(path, entry, count, prefixes):
+    """Entries and counts by rail from a log: lines matching entry give a
+    rail and its fields, lines matching count a rail and a number; any other
+    line that starts with one of the prefixes stops the script."""
+    entries = {"VDD": [], "VSS": []}
+    counts = {}
+    with open(path) as listing:
+        for line in listing:
+            line = line.strip()
+            match = re.fullmatch(entry, line)
+            if match:
+                entries[match.group(1)].append(match.groups()[1:])
+                continue
+            match = re.fullmatch(count, line)
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+                continue
+            if line.startswith(prefixes):
+                sys.exit(f"bump_sources: unparsed line in {path}: {line}")
+    return entries, counts
+
+
+points, counts = read_listing(sys.argv[1], r"pdn: source (VDD|VSS) (M\d) (-?\d+\.\d+) (-?\d+\.\d+)",
+                              r"pdn: \d+ (VDD|VSS) bumps, (\d+) source points", ("pdn: source",))
 for net in ("VDD", "VSS"):
     if net not in counts:
         sys.exit(f"bump_sources: no {net} source count in {sys.argv[1]}")
     if not points[net] or len(points[net]) != counts[net]:
         sys.exit(f"bump_sources: {len(points[net])} {net} source points in {sys.argv[1]}, the grid stage printed {counts[net]}")
 
-straps = {"VDD": [], "VSS": []}
-totals = {}
-with open(sys.argv[2]) as listing:
-    for line in listing:
-        line = line.strip()
-        match = re.fullmatch(r"strap (VDD|VSS) (M\d) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)", line)
-        if match:
-            straps[match.group(1)].append((match.group(2), *(float(v) for v in match.group(3, 4, 5, 6))))
-            continue
-        match = re.fullmatch(r"m9_straps: (VDD|VSS) (\d+) straps", line)
-        if match:
-            totals[match.group(1)] = int(match.group(2))
-            continue
-        if line.startswith(("strap", "m9_straps")):
-            sys.exit(f"bump_sources: unparsed line in {sys.argv[2]}: {line}")
+listed, totals = read_listing(sys.argv[2], r"strap (VDD|VSS) (M\d) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)",
+                              r"m9_straps: (VDD|VSS) (\d+) straps", ("strap", "m9_straps"))
+straps = {net: [(layer, *(float(v) for v in box)) for layer, *box in listed[net]] for net in listed}
 for net in ("VDD", "VSS"):
     if totals.get(net) is None or totals[net] != len(straps[net]) or not straps[net]:
         sys.exit(f"bump_sources: {len(straps[net])} {net} straps in {sys.argv[2]}, its count says {totals.get(net)}")
