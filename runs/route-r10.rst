@@ -170,6 +170,18 @@ estimated, and its log warns that some nets had no estimated parasitics
 (EST-0027, wire load models used). The difference to sign-off's −71.2 ps
 has not been traced further.
 
+Views
+-----
+
+``make liberty-ports`` on the run's views (scratch output folder), each
+corner in a session of its own: at SS and at FF every input setup, input
+hold and early clock-to-output arc of the Liberty views equals the block's
+own port timing at 5 fF (differences within ±0.05 ps), and the late
+clock-to-output arcs are 11.7 to 14.7 ps pessimistic at SS and 6.1 to 6.6
+ps at FF. At SS the ``clk`` budgets count from 420.4 ps (max paths) and
+367.7 ps (min paths) after the clock pin. doc/integration.rst still quotes
+the views of run signoff-n.
+
 Run time
 --------
 
