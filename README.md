@@ -142,11 +142,11 @@ of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
 `signoff run --early` on the placed database and the floorplan check,
-these last checks side by side. On commit 46a2b0e a clean clone's CI took
-2,047 s (34 min) with an empty HOME, beside a full run's detailed route on
-8 threads: the bench 201 s and the mutants 528 s, both beside the flow,
-whose placement took 1,660 s of it (bea123c, before the checks ran side
-by side: 2,207 s). Global placement is about 95% of the placement stage,
+these last checks side by side. On commit 9ac4d26 a clean clone's CI took
+1,892 s (32 min) with an empty HOME, beside a full run's detailed route on
+8 threads: the bench 211 s and the mutants 447 s, both beside the flow,
+which took the whole time (46a2b0e: 2,047 s; bea123c, before the checks
+ran side by side: 2,207 s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
 
