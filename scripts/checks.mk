@@ -222,3 +222,68 @@ power-report-selftest:
 	expect unparsed 2 "unparsed line in .*workload.log: 'FIGURE share_cycles 1O60'"; \
 	expect missing 2 "cannot read .*VSS.log"; \
 	[ $$failures -eq 0 ]
+
+# integration notes of one run: its checkout and build folder, its name and
+# commit, and make liberty-ports' output for its views
+INTEGRATION_NOTES_ROOT ?= .
+INTEGRATION_NOTES_RUN ?=
+INTEGRATION_NOTES_COMMIT ?=
+INTEGRATION_NOTES_OUTPUT ?= doc/integration.rst
+INTEGRATION_NOTES_BUILD ?= $(INTEGRATION_NOTES_ROOT)/build
+INTEGRATION_NOTES_PORTS ?= $(INTEGRATION_NOTES_BUILD)/views/ports
+INTEGRATION_NOTES_FILES := signoff/pme_engine/report.json signoff/pme_engine/ir/VDD.log signoff/pme_engine/ir/VSS.log \
+	views/pme_engine.lef views/pme_engine_func.sdc views/pme_engine_shift.sdc \
+	$(foreach corner,ss tt ff,views/pme_engine_$(corner).lib views/pme_engine_$(corner)_early.lib \
+	  views/logs/liberty_$(corner).log) \
+	flow/reports/scan_chains.txt flow/logs/floorplan.log flow/logs/pdn.log scan_sim/report.txt \
+	checks_gate/port_skew/ss.log checks_gate/port_skew/ff.log
+INTEGRATION_NOTES_PORT_FILES := ports_ss.txt ports_ff.txt
+INTEGRATION_NOTES_SELFTEST := $(CHECKS_BUILD)/integration_notes_selftest
+
+# $(call integration_notes,build folder,liberty-ports folder,output)
+integration_notes = $(CHECKS_PYTHON) scripts/integration_notes.py --root $(INTEGRATION_NOTES_ROOT) --build $(1) \
+	--ports $(2) --run "$(INTEGRATION_NOTES_RUN)" --commit "$(INTEGRATION_NOTES_COMMIT)" --output $(3)
+
+.PHONY: integration-notes integration-notes-selftest
+
+integration-notes:
+	$(call integration_notes,$(INTEGRATION_NOTES_BUILD),$(INTEGRATION_NOTES_PORTS),$(INTEGRATION_NOTES_OUTPUT))
+
+# copies of the run's inputs, linked, with the SS port comparison cut after
+# its first rows, a scan chain count that is no number and a missing view log
+integration-notes-selftest:
+	rm -rf $(INTEGRATION_NOTES_SELFTEST)
+	for case in clean truncated unparsed missing; do \
+	  for file in $(INTEGRATION_NOTES_FILES); do \
+	    mkdir -p $(INTEGRATION_NOTES_SELFTEST)/$$case/$$(dirname $$file); \
+	    ln -s $(abspath $(INTEGRATION_NOTES_BUILD))/$$file $(INTEGRATION_NOTES_SELFTEST)/$$case/$$file; \
+	  done; \
+	  mkdir -p $(INTEGRATION_NOTES_SELFTEST)/$$case/ports; \
+	  for file in $(INTEGRATION_NOTES_PORT_FILES); do \
+	    ln -s $(abspath $(INTEGRATION_NOTES_PORTS))/$$file $(INTEGRATION_NOTES_SELFTEST)/$$case/ports/$$file; \
+	  done; \
+	done
+	rm $(INTEGRATION_NOTES_SELFTEST)/truncated/ports/ports_ss.txt
+	head -n 7 $(INTEGRATION_NOTES_PORTS)/ports_ss.txt > $(INTEGRATION_NOTES_SELFTEST)/truncated/ports/ports_ss.txt
+	rm $(INTEGRATION_NOTES_SELFTEST)/unparsed/flow/reports/scan_chains.txt
+	sed 's/^chain 8 \([0-9]*\)$$/chain 8 \1 flops/' $(INTEGRATION_NOTES_BUILD)/flow/reports/scan_chains.txt \
+	  > $(INTEGRATION_NOTES_SELFTEST)/unparsed/flow/reports/scan_chains.txt
+	rm $(INTEGRATION_NOTES_SELFTEST)/missing/views/logs/liberty_tt.log
+	failures=0; \
+	expect() { \
+	  log=$(INTEGRATION_NOTES_SELFTEST)/$$1.log; \
+	  $(call integration_notes,$(INTEGRATION_NOTES_SELFTEST)/$$1,$(INTEGRATION_NOTES_SELFTEST)/$$1/ports,$(INTEGRATION_NOTES_SELFTEST)/$$1.rst) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq $$2 ] && grep -q -- "$$3" $$log; then \
+	    echo "selftest integration_notes_$$1: exit $$status, as expected"; \
+	  else \
+	    echo "selftest integration_notes_$$1: exit $$status, expected $$2 with '$$3', see $$log"; \
+	    failures=$$((failures + 1)); \
+	  fi; \
+	}; \
+	expect clean 0 "written from run"; \
+	expect truncated 2 "ports_ss.txt has no row of in_\* inputs setup"; \
+	expect unparsed 2 "unparsed line in .*scan_chains.txt: 'chain 8 [0-9]* flops'"; \
+	expect missing 2 "cannot read .*liberty_tt.log"; \
+	[ $$failures -eq 0 ]
