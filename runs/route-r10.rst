@@ -179,8 +179,8 @@ hold and early clock-to-output arc of the Liberty views equals the block's
 own port timing at 5 fF (differences within ±0.05 ps), and the late
 clock-to-output arcs are 11.7 to 14.7 ps pessimistic at SS and 6.1 to 6.6
 ps at FF. At SS the ``clk`` budgets count from 420.4 ps (max paths) and
-367.7 ps (min paths) after the clock pin. doc/integration.rst still quotes
-the views of run signoff-n.
+367.7 ps (min paths) after the clock pin. The integration notes are
+written from this run and that comparison by ``make integration-notes``.
 
 Run time
 --------
