@@ -393,6 +393,18 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# buffers on a gate's output, between the gate and its subtree
+proc delay_gated {inst count buffer prefix} {
+  global balance_count
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $buffer -net [[[$inst findITerm GCLK] getNet] getName] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name ${prefix}_$balance_count -net_name ${prefix}_$balance_count
+    incr balance_count
+  }
+}
+
 proc delay_pin {name count buffer prefix} {
   global balance_count
   set pin [get_pins $name]
@@ -405,6 +417,7 @@ proc delay_pin {name count buffer prefix} {
 }
 
 set entries {}
+set entry_gates {}
 foreach tap $taps {
   foreach net [buffer_tree_nets $tap] {
     foreach iterm [$net getITerms] {
@@ -415,6 +428,7 @@ foreach tap $taps {
       if {[is_clock_gate $inst]} {
         set sinks [tree_registers [[$inst findITerm GCLK] getNet]]
         set entry "[$inst getName]/CLK"
+        dict set entry_gates $entry $inst
       } elseif {[string match clkgroup_* [$inst getName]]} {
         set sinks [tree_registers [[$inst findITerm Y] getNet]]
         set entry "[$inst getName]/A"
@@ -438,6 +452,41 @@ set target [lindex $sorted [expr {int($balance_percentile * ([llength $sorted] -
 puts [format "cts: %d entries, mean arrivals %.1f to %.1f ps, balance target %.1f ps" [dict size $means] \
   [lindex $sorted 0] [lindex $sorted end] $target]
 
+# Balance buffers ahead of a gate run on every cycle. In run signoff-q the
+# 1,373 of them, all ahead of their gates or register groups, took 4.10 mW
+# of the idle run's 7.22 mW of clock tree power at TT, and the half-rate
+# run's standard-cell power came to 61.04% of full load against 60%. So a
+# gate's buffers go below it, on its gated clock, where they stop with the
+# gate, except for those that its enable needs ahead of it: below, the
+# enable meets the gate's clock earlier by their delay, so only as many
+# stay ahead as bring the enable's setup slack, read here before any
+# balance, to the margin. A register group has no gate, and its buffers
+# stay ahead.
+set ahead_left {}
+dict for {entry sinks} $entries {
+  if {[dict exists $entry_gates $entry]} {
+    set gate [dict get $entry_gates $entry]
+    set slack [get_property [get_pins "[string range $entry 0 end-4]/ENA"] slack_max]
+    dict set ahead_left $entry [expr {max(0, int(ceil(($balance_enable_margin - $slack) / $balance_buffer_delay)))}]
+  } else {
+    dict set ahead_left $entry 1000000
+  }
+}
+set balance_below 0
+proc delay_entry {entry count} {
+  global ahead_left entry_gates balance_buffer balance_below
+  if {$count <= 0} {
+    return
+  }
+  set ahead [expr {min($count, [dict get $ahead_left $entry])}]
+  delay_pin $entry $ahead $balance_buffer clkbalance
+  dict set ahead_left $entry [expr {[dict get $ahead_left $entry] - $ahead}]
+  if {$count > $ahead} {
+    delay_gated [dict get $entry_gates $entry] [expr {$count - $ahead}] $balance_buffer clkbalance
+    incr balance_below [expr {$count - $ahead}]
+  }
+}
+
 # A buffer's delay there depends on its wire, so the first pass fills
 # seven tenths of each gap and the second fills the rest with each entry's
 # own delay for a buffer, to the nearest buffer.
@@ -445,8 +494,8 @@ set balance_count 0
 set added {}
 dict for {entry mean} $means {
   set count [expr {int(floor(0.7 * ($target - $mean) / $balance_buffer_delay))}]
-  delay_pin $entry $count $balance_buffer clkbalance
-  dict set added $entry $count
+  delay_entry $entry $count
+  dict set added $entry [expr {max($count, 0)}]
 }
 estimate_parasitics -placement
 set first_count $balance_count
@@ -454,9 +503,10 @@ dict for {entry sinks} $entries {
   set mean [mean_arrival $sinks]
   set count [dict get $added $entry]
   set step [expr {$count ? max(($mean - [dict get $means $entry]) / $count, $balance_buffer_delay) : $balance_buffer_delay}]
-  delay_pin $entry [expr {int(round(($target - $mean) / $step))}] $balance_buffer clkbalance
+  delay_entry $entry [expr {int(round(($target - $mean) / $step))}]
 }
-puts "cts: balance buffers, $first_count in the first pass, [expr {$balance_count - $first_count}] in the second"
+puts "cts: balance buffers, $first_count in the first pass, [expr {$balance_count - $first_count}] in the second,\
+  $balance_below of them below their gates"
 estimate_parasitics -placement
 set late {}
 dict for {entry sinks} $entries {

@@ -140,6 +140,9 @@ set clock_gate_cluster_diameter 30.0
 set balance_percentile 0.95
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_buffer_delay 33
+# a gate's balance buffers go below it where its enable keeps this much
+# setup slack (ps) at the earlier clock (flow/cts.tcl, balance)
+set balance_enable_margin 60
 set sram_clock_lead 80
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_buffer_delay 35
