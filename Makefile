@@ -59,14 +59,15 @@ congestion-picture: $(CONGESTION_ODB)
 
 # full sign-off, outside CI: the flow to GDS with its eco, the hand-off
 # views, the signoff run in both modes and the project's own checks on the
-# laid-out netlist, with the extracted parasitics of the views. The own
+# laid-out netlist, with the extracted parasitics of the views, and the
+# views' port timing against the block's own. The own
 # checks run one after another beside the signoff run. Every step runs
 # whatever the one before gave, and the summary lists each result.
 SIGNOFF_OUT := $(BUILD)/signoff/pme_engine
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan scan-sim scan-sim-selftest check-port-skew check-gating check-slvt \
-	check-reset-x check-power-ratio check-bank-duty check-selftest
+	check-reset-x check-power-ratio check-bank-duty check-selftest liberty-ports
 
 .PHONY: signoff
 signoff: gds views

@@ -169,7 +169,7 @@ sign-off run 44. `ROUTE_END_ITER` (default 20) and
 `ECO_ROUTE_END_ITER` (default 8) set the last iteration of each detailed
 route. `make power-report` writes doc/power.rst from a run's outputs, and
 `make liberty-ports` compares the Liberty views' port timing with the
-block's own. `make integration-notes` writes doc/integration.rst from a
+block's own (`make signoff` runs it after the own checks). `make integration-notes` writes doc/integration.rst from a
 run's outputs and that comparison (`INTEGRATION_NOTES_ROOT`, `_RUN`,
 `_COMMIT` and `_PORTS`), and `make integration-notes-selftest` holds it to
 copies of them with one cut short, one unparsed and one missing.
