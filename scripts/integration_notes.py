@@ -456,7 +456,7 @@ def port_skew_log(path, corner):
 
 
 # liberty_ports.py's comparison of one corner
-def port_comparison(path, library):
+def port_comparison(path, library, root):
     lines = read_lines(path)
     if not lines or not lines[0].startswith("liberty_ports: "):
         raise ReportError(f"{path} does not start with the comparison's header")
@@ -464,7 +464,8 @@ def port_comparison(path, library):
     if not match:
         unparsed(path, lines[0])
     for named, view in ((match.group(1), library), (match.group(2), library.replace(".lib", "_early.lib"))):
-        if os.path.realpath(named) != os.path.realpath(view):
+        # make signoff runs the comparison from the checkout, which leaves its paths relative
+        if os.path.realpath(os.path.join(root, named)) != os.path.realpath(view):
             raise ReportError(f"{path} compares {named}, not the run's view {view}")
     load = float(match.group(3))
     references = {}
@@ -626,7 +627,7 @@ def notes(args):
     for corner in ("SS", "FF"):
         lower = corner.lower()
         comparisons[corner] = port_comparison(os.path.join(args.ports, f"ports_{lower}.txt"),
-                                              os.path.join(views, f"{design}_{lower}.lib"))
+                                              os.path.join(views, f"{design}_{lower}.lib"), args.root)
         if abs(comparisons[corner][0] - func["load"]) > 1e-9:
             raise ReportError(f"the {corner} comparison was made at {comparisons[corner][0]} fF, the constraints load {func['load']} fF")
 
@@ -796,7 +797,7 @@ def document(values):
     out.append(
         f"Every figure in these notes comes from run {run}, made from commit {commit}. The notes are written by "
         f"scripts/integration_notes.py from that run's outputs and are written again for each release run with "
-        "make integration-notes. No tool was run for them. They read sign-off's report, the hand-off views and "
+        "make integration-notes, which runs no tool. They read sign-off's report, the hand-off views and "
         "the logs of the sessions that wrote them, the flow's logs and scan chain report, the shift simulation, "
         "the project's own clock report and the comparison of the timing models with the block's own port timing "
         "(make liberty-ports).\n")
@@ -815,9 +816,9 @@ def document(values):
         hold_worst = min(slacks[("hold", corner)][0] for corner in CORNERS)
         kinds = []
         if failed:
-            kinds.append(f"the {len(failed)} that fail ({listed(failed)})")
+            kinds.append(f"the {len(failed)} that {'fails' if len(failed) == 1 else 'fail'} ({listed(failed)})")
         if opened:
-            kinds.append(f"the {len(opened)} that are open ({listed(opened)})")
+            kinds.append(f"the {len(opened)} that {'is' if len(opened) == 1 else 'are'} open ({listed(opened)})")
         text = (f"Run {run} is not signed off. Sign-off's result is FAIL, with {len(passed)} checks passing. The "
                 f"table below lists {listed(kinds)}.")
         if setup_worst < 0 or hold_worst < 0:
