@@ -513,15 +513,35 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 50,583
      - route-r10
    * - signoff-r
-     - be9af2b, clean clone, advanced to 5144362 before its ECO
-     - one ``make signoff``: placement to global route when this was written; global-route parasitics after its repair
-     - −76.7 (−141.4 before the repair)
+     - be9af2b, clean clone, advanced to 5144362 before its ECO and to ae3094b before its detailed route
+     - one ``make signoff``, about 5 h; SIGNOFF FAIL, 24 passed, drc and clocks fail only on their emptied pending rows, open slack; sign-off's timing, extracted; clk skew 58.1 ps, port skew +30.0 ps
+     - −40.6 (88 endpoints)
+     - −1.021
+     - +3.6 (FF)
+     - 0, after 10 extra iterations
+     - 0 after the first route (iteration 5) and after the ECO's route; sign-off drc and routing pass
+     - 50,583
+     - route-r11
+   * - bal-1
+     - edb10bc (scratch clone, on signoff-r's placed database)
+     - stitch, tree, tree repair and global route with the balance buffers below the gates (1,068 of 1,321); global-route parasitics after its repair; half-rate power 59.15% at global route
+     - −53.7 (−117.0 before the repair)
      - 
-     - +4.9 (−13.4 before)
-     - 0
+     - +0.6 (−17.5 before)
+     - 0, after 7 extra iterations
      - 
      - 50,583
-     - route-r10
+     - route-r11
+   * - signoff-s
+     - edb10bc, clean clone
+     - one ``make signoff``: to the detailed route when this was written, as bal-1 up to global route
+     - −53.7 (global route, after its repair)
+     - 
+     - +0.6
+     - 0
+     - 39,891 after iteration 0
+     - 50,583
+     - route-r11
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
@@ -531,9 +551,10 @@ hold repair deal with. The layout picture ``place.png`` is the placed database o
 The picture ``route.png`` is the routed database after the ECO of run
 signoff-n (commit da49e43), drawn by ``flow/picture.tcl`` with
 ``PICTURE_ODB`` set to that run's ``eco.odb``. The README's picture
-``layout.png`` is the final database of run signoff-q, drawn by ``make
-layout-picture``, and ``congestion-q.png`` that run's global route, drawn
-by ``make congestion-picture``. The picture ``route-n.png`` is the
+``layout.png`` is the final database of run signoff-r, drawn by ``make
+layout-picture``, and ``congestion-r.png`` that run's global route, drawn
+by ``make congestion-picture`` (``congestion-q.png`` the same of run
+signoff-q). The picture ``route-n.png`` is the
 first detailed route of run signoff-n (commit da49e43, before its ECO),
 drawn the same way from that run's ``detail_route.odb``; its 15 um M9
 straps cover most of the die. Rows eco-k, signoff-k and partial-k
