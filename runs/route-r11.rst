@@ -103,6 +103,20 @@ The failing setup endpoints by stage pair (worst slack, endpoints)::
    u_box_loop.loop_mul_valid -> u_lane[1].u_lane.u_energy.stage1_rows   -18.0  19
    seven more pairs                                                     -18.1 to -2.6
 
+On the worst path (−40.6 ps) the launch register's clock arrives at
+415.1 ps and the capture register's at 346.7 ps, a difference of 68.4 ps.
+Their extracted arrivals without derates (sign-off's clock sinks) are
+388.5 and 372.2 ps, only 16.3 ps apart, so 52.1 ps of the difference is
+the 5% derate on the clock paths, less 9.3 ps of reconvergence credit.
+The two paths part at the trunk's second buffer (80 ps), since the launch
+gate copy (``u_stage1_gate.u_icg_west_sw_2``) hangs on branch 17 and the
+capture copy (``u_stage2_gate.u_icg_west_se_4``) on branch 15. The derate
+on the uncommon clock paths thus costs more than the whole miss. Two
+things would cut it: copies of the gates of one pipeline on one tap, so
+that their clocks part lower in the tree, and a lower insertion delay.
+Neither has been tried. The same path also carries the 54.9 fF net of
+``place14916`` (50 loads, 80 ps of wire to ``_191192_``).
+
 The ECO's repair ended at −2.7 ps in its own timing, which reads the nets
 that it changed without wires (see the probe below), and sign-off read
 −40.6 ps.

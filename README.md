@@ -83,6 +83,10 @@ cause (the rows of `signoff/pending`):
   (−36.5 ps), `u_box_loop.own[1].u_add` (−33.2 ps),
   `u_lane[0].u_lane.u_scale_im` (−26.6 ps) and `u_lane[1].u_lane.u_energy`
   (−18.0 ps). TT, FF and the shift mode pass, and hold passes everywhere.
+  On the worst path the extracted clock arrivals without derates are only
+  16.3 ps apart, but the 5% derate on the clock paths, which part at the
+  trunk's second buffer (branches 15 and 17), adds 42.8 ps after
+  reconvergence credit.
   The ECO repairs on the first route's SPEF but reads the nets that it
   changes without wires, so it printed −2.7 ps where sign-off read
   −40.6 ps; a session that estimates those nets from their incremental
