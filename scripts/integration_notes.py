@@ -4,11 +4,10 @@ import os
 import re
 import subprocess
 import sys
-import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_report import (NUMBER, ReportError, bump_counts, bumps, ir_log, keepout, need, read_json,  # noqa: E402
-                          read_lines, read_toml, table, unparsed)
+from power_report import (NUMBER, ReportError, bump_counts, bumps, generate, ir_log, keepout, need,  # noqa: E402
+                          read_json, read_lines, read_toml, table, unparsed, wrap)
 from liberty_ports import PortsError, read_liberty  # noqa: E402
 
 CORNERS = ["SS", "TT", "FF"]
@@ -534,15 +533,7 @@ def main():
     args.build = args.build or os.path.join(args.root, "build")
     args.ports = args.ports or os.path.join(args.build, "views", "ports")
 
-    try:
-        text = notes(args)
-    except ReportError as error:
-        print(f"integration_notes: cannot run: {error}")
-        return 2
-    with open(args.output, "w") as output:
-        output.write(text)
-    print(f"integration_notes: {args.output} written from run {args.run} (commit {args.commit})")
-    return 0
+    return generate("integration_notes", notes, args)
 
 
 def notes(args):
@@ -1248,21 +1239,6 @@ def feed_text(feeds, pattern):
     if len(set(per_bump.values())) == 1 and per_bump["VDD"].is_integer():
         return f"{per_bump['VDD']:.0f} under each bump"
     return " and ".join(f"{per_bump[net]:.1f} under each {net} bump on average" for net in ("VDD", "VSS"))
-
-
-# prose paragraphs and list items to 78 columns; headings, tables and comments as written
-def wrap(text):
-    blocks = []
-    for block in re.split(r"\n{2,}", text.strip()):
-        lines = block.split("\n")
-        if block.startswith("- "):
-            blocks.append("\n".join(textwrap.fill(line, 78, subsequent_indent="  ", break_on_hyphens=False,
-                                                  break_long_words=False) for line in lines))
-        elif block.startswith("..") or any(line.startswith(" ") or re.fullmatch(r"[-=]+", line) for line in lines):
-            blocks.append(block)
-        else:
-            blocks.append(textwrap.fill(" ".join(lines), 78, break_on_hyphens=False, break_long_words=False))
-    return "\n\n".join(blocks) + "\n"
 
 
 if __name__ == "__main__":

@@ -306,15 +306,7 @@ def main():
     parser.add_argument("--design", default="pme_engine")
     args = parser.parse_args()
 
-    try:
-        text = report(args)
-    except ReportError as error:
-        print(f"power_report: cannot run: {error}")
-        return 2
-    with open(args.output, "w") as output:
-        output.write(text)
-    print(f"power_report: {args.output} written from run {args.run} (commit {args.commit})")
-    return 0
+    return generate("power_report", report, args)
 
 
 def report(args):
@@ -563,17 +555,32 @@ def report(args):
     return wrap("\n".join(out))
 
 
-# prose paragraphs to 78 columns; headings, tables and comments as written
+# prose paragraphs and list items to 78 columns; headings, tables and comments as written
 def wrap(text):
     blocks = []
     for block in re.split(r"\n{2,}", text.strip()):
         lines = block.split("\n")
-        if block.startswith("..") or any(line.startswith(" ") or re.fullmatch(r"[-=]+", line) for line in lines):
+        if block.startswith("- "):
+            blocks.append("\n".join(textwrap.fill(line, 78, subsequent_indent="  ", break_on_hyphens=False,
+                                                  break_long_words=False) for line in lines))
+        elif block.startswith("..") or any(line.startswith(" ") or re.fullmatch(r"[-=]+", line) for line in lines):
             blocks.append(block)
         else:
             blocks.append(textwrap.fill(" ".join(lines), 78, break_on_hyphens=False, break_long_words=False))
     return "\n\n".join(blocks) + "\n"
 
+
+# writes the document that build(args) returns, or stops with 2 when an input cannot be read
+def generate(name, build, args):
+    try:
+        text = build(args)
+    except ReportError as error:
+        print(f"{name}: cannot run: {error}")
+        return 2
+    with open(args.output, "w") as output:
+        output.write(text)
+    print(f"{name}: {args.output} written from run {args.run} (commit {args.commit})")
+    return 0
 
 if __name__ == "__main__":
     sys.exit(main())
