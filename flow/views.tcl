@@ -22,6 +22,12 @@ switch $::env(VIEWS_VIEW) {
     write_verilog -remove_cells $physical_only $output
   }
 
+  physical_netlist {
+    # every cell, fill, taps and decaps included, with the supply pins
+    # connected, for a chip-level LVS
+    write_verilog -include_pwr_gnd $output
+  }
+
   abstract {
     # every layer the block uses is closed over its whole outline, so the
     # chip's router passes over it on none of them

@@ -121,6 +121,10 @@ The ECO's repair ended at −2.7 ps in its own timing, which reads the nets
 that it changed without wires (see the probe below), and sign-off read
 −40.6 ps.
 
+The physical netlist view (every cell, with the supply pins) was added
+after the run, and written by ``flow/views.tcl`` of that commit from the
+run's final database by hand, so that the integration notes could name it.
+
 Own checks: check-floorplan, scan-sim and its selftest, check-port-skew,
 check-gating, check-slvt and check-reset-x pass. check-power-ratio fails as
 in signoff-q: idle 10.90% and half-rate 61.04% of full-load standard-cell

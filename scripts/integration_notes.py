@@ -660,6 +660,7 @@ def notes(args):
         if grid_counts.get(net) != len(pattern[net][0]):
             raise ReportError(f"{bumps_path} gives {len(pattern[net][0])} {net} bumps, the grid stage laid {grid_counts.get(net)}")
 
+    physical_netlist = os.path.exists(os.path.join(views, f"{design}_physical.v"))
     return document(locals())
 
 
@@ -1034,8 +1035,10 @@ def document(values):
          f"early view (``{design}_ss_early.lib``) differs only in its clock-to-output delays, which are the "
          "earliest, and serves hold (``read_liberty -min``). An estimate, because the SRAM macros have "
          "typical-only views. The port arcs are compared with the block's own timing below."],
-        ["Netlist", "The final netlist without fill, tap and decap cells."],
-        ["SPEF", "Extracted with the platform's one set of rules, which serves every corner."],
+        ["Netlist", "The final netlist without fill, tap and decap cells."]]
+        + ([["Physical netlist", f"Every cell of the layout, fill, taps and decaps included, with the supply pins "
+             f"connected (``{design}_physical.v``)."]] if values["physical_netlist"] else [])
+        + [["SPEF", "Extracted with the platform's one set of rules, which serves every corner."],
         ["SDC, functional and shift", "The functional view joins the scan ports' budgets to the functional "
          "constraints. Both source the sign-off installation's mean-arrival procedure for the port budgets."]],
         [24, 76]))

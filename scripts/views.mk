@@ -8,7 +8,7 @@ VIEWS_THREADS ?= 4
 # estimates on a database that is not routed yet
 VIEWS_PARASITICS ?= spef
 
-VIEWS := $(addprefix $(VIEWS_BUILD)/pme_engine,.gds .lef .v .spef \
+VIEWS := $(addprefix $(VIEWS_BUILD)/pme_engine,.gds .lef .v _physical.v .spef \
 	$(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%_early.lib) _func.sdc _shift.sdc)
 
 # $(call views_session,script,log,environment)
@@ -63,6 +63,9 @@ views-pins-selftest: $(VIEWS_BUILD)/pme_engine.lef
 # netlist
 $(VIEWS_BUILD)/pme_engine.v: $(VIEWS_ODB) flow/views.tcl
 	$(call views_session,flow/views.tcl,netlist,VIEWS_VIEW=netlist VIEWS_OUTPUT=$@)
+
+$(VIEWS_BUILD)/pme_engine_physical.v: $(VIEWS_ODB) flow/views.tcl
+	$(call views_session,flow/views.tcl,physical_netlist,VIEWS_VIEW=physical_netlist VIEWS_OUTPUT=$@)
 
 # parasitics
 $(VIEWS_BUILD)/pme_engine.spef: $(VIEWS_ODB) flow/views.tcl

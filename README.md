@@ -161,7 +161,8 @@ input), and the own checks `check-gating`, `check-slvt`, `check-reset-x`,
 
 Layout and sign-off, outside CI: `make stitch`, `make cts` (tree and its
 repair), `make route` (global and detailed), `make finish` (ECO, fill),
-`make gds`, `make views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC),
+`make gds`, `make views` (GDS, LEF, Liberty per corner, the netlist without
+and with the physical cells, SPEF, SDC),
 `make scan-sim` and `make scan-sim-selftest`, and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run` in both modes and the own
 checks, and writes `build/signoff/summary.txt`. In run signoff-r it took
