@@ -126,7 +126,8 @@ after the run, and written by ``flow/views.tcl`` of that commit from the
 run's final database by hand, so that the integration notes could name it.
 
 Own checks: check-floorplan, scan-sim and its selftest, check-port-skew,
-check-gating, check-slvt and check-reset-x pass. check-power-ratio fails as
+check-gating, check-slvt, check-reset-x, check-bank-duty and
+check-selftest pass. check-power-ratio fails as
 in signoff-q: idle 10.90% and half-rate 61.04% of full-load standard-cell
 power, since the tree is signoff-q's.
 Trial bal-1: balance buffers below the gates
