@@ -145,10 +145,11 @@ of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
 `signoff run --early` on the placed database and the floorplan check,
-these last checks side by side. On commit ec2ddb7 a clean clone's CI took
-2,022 s (34 min) with an empty HOME, beside two full runs' routers (8 and
-6 threads): the bench 167 s and the mutants 471 s, both beside the flow,
-which took the whole time (9ac4d26, beside one router: 1,892 s; bea123c,
+these last checks side by side. On commit 7f33e61 a clean clone's CI took
+2,021 s (34 min) with an empty HOME, beside a full run's router on 6
+threads: the bench 225 s and the mutants 490 s, both beside the flow,
+which took the whole time (ec2ddb7, beside two routers: 2,022 s; 9ac4d26,
+beside one router: 1,892 s; bea123c,
 before the checks ran side by side: 2,207 s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
