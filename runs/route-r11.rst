@@ -82,9 +82,10 @@ slack         setup −40.6 ps at SS in func on 88 of 32,131 endpoints; TT,
               −15.9 / −15.6 ps)
 ir            passes, VDD 1.05% (7.4 mV), VSS 1.93% (13.5 mV), at 117.15 mW
               (an estimate, the SRAM power is stated)
-routing, lvs, passes
-electrical,
-parasitics
+routing       passes
+lvs           passes
+electrical    passes
+parasitics    passes
 ============  ================================================================
 
 The own clock report (check-port-skew) on the final database with the
@@ -157,19 +158,20 @@ of edb10bc by hand on signoff-r's placed database (4 threads), and the
 project's gate-level power check on both global-route databases
 (placement estimates of the wires, activity from the gate-level runs):
 
-==============================  ==========  ==========
-figure                          signoff-r   bal-1
-==============================  ==========  ==========
-balance buffers (below gates)   1,373 (0)   1,321 (1,068)
-entry means after balance (ps)  401.5–454.9 408.9–454.9
-setup after the tree repair     −50.2 ps    −43.4 ps
-hold buffers at the tree        868         944
-setup / hold after global route −76.7 / +4.9 ps  −53.7 / +0.6 ps
-global route overflow           none        none
-clock tree, idle run            7.30 mW     4.41 mW
-idle over full load             11.05%      7.24%
-half-rate over full load        61.05%      59.15%
-==============================  ==========  ==========
+================================  =============  ==============
+figure                            signoff-r      bal-1
+================================  =============  ==============
+balance buffers (below gates)     1,373 (0)      1,321 (1,068)
+entry means after balance (ps)    401.5–454.9    408.9–454.9
+setup after the tree repair       −50.2 ps       −43.4 ps
+hold buffers at the tree          868            944
+setup after global route          −76.7 ps       −53.7 ps
+hold after global route           +4.9 ps        +0.6 ps
+global route overflow             none           none
+clock tree, idle run              7.30 mW        4.41 mW
+idle over full load               11.05%         7.24%
+half-rate over full load          61.05%         59.15%
+================================  =============  ==============
 
 The half-rate share passes by 0.85 points at global route. It is not yet
 judged on a routed database with extracted parasitics (run signoff-s).
