@@ -392,6 +392,7 @@ module pme_box_loop #(
   logic row_update_first;
   logic row_update_second;
   logic row_update_late;
+  logic row_update_both;
   logic row_load;
   logic pending_x_load;
   logic pending_y_load;
@@ -406,6 +407,12 @@ module pme_box_loop #(
 
   assign row_start_first = row_valid & (row_first | row_iz == 6'd0);
   assign row_start_second = (LANES > 1) & row_next_valid & (row_next_iz == 6'd0);
+
+  // read the second row's moduli in phases 0 and 1 when two rows start in one
+  // window, which only a one-point first row (iz0 = 32) causes. Those slots are
+  // free until the plane reads begin, and by phase 1 the walker is on the
+  // second row's next point, which has the same ix and iy.
+  assign row_update_both = row_update_first & row_update_second;
 
   always_comb begin
     table_read = 1'b0;
@@ -432,9 +439,14 @@ module pme_box_loop #(
         end
         2'd0: begin
           row_load = row_update_late;
+          table_read = row_update_both;
+          read_kind = READ_ROW_X;
           row_step = LANES > 1;
         end
-        default: begin
+        2'd1: begin
+          table_read = row_update_both;
+          table_read_addr = row_iy;
+          read_kind = READ_ROW_Y;
         end
       endcase
     end

@@ -106,6 +106,10 @@ def plan():
         steps.append(Step("tensor", tuple(bits(value) for value in tensor_sums(seed)), reciprocal=reciprocal))
 
     loop(SECOND, (3, 4, 32, 1))
+
+    # a one-point first row, so two rows start in the walk's first window
+    loop(SECOND, (31, 11, 32, 200))
+    loop(SECOND, (7, 63, 32, 70))
     loop(SECOND, (5, 6, 7, 0))
     loop(SECOND, (5, 6, 7, 2049))
     for seed in range(10, 12):

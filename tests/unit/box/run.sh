@@ -6,6 +6,35 @@ rtl=${RTL:-$root/rtl}
 here=$root/tests/unit/box
 mkdir -p "$build"
 
+# run.sh broken: copies of rtl/ with known defects, each of which must fail the bench
+if [ "${1:-}" = broken ]; then
+  caught=0
+  missed=0
+  while IFS='#' read -r file edit; do
+    [ -z "$file" ] && continue
+    copy=$build/broken_$((caught + missed))
+    rm -rf "$copy"
+    cp -r "$root/rtl" "$copy"
+    sed -i "$edit" "$copy/$file"
+    if cmp -s "$root/rtl/$file" "$copy/$file"; then
+      echo "defect not applied: $file $edit"
+      missed=$((missed + 1))
+    elif RTL=$copy BUILD=$copy/build sh "$here/run.sh" >"$copy.log" 2>&1; then
+      echo "missed: $file $edit"
+      missed=$((missed + 1))
+    else
+      echo "caught: $file $edit"
+      grep -m 3 '^FAIL' "$copy.log"
+      caught=$((caught + 1))
+    fi
+  done <<'LIST'
+pme_box_loop.sv#s/table_read = row_update_both;/table_read = 1'b0;/
+LIST
+  echo "box broken copies: $caught caught, $missed missed"
+  [ "$missed" -eq 0 ]
+  exit
+fi
+
 # fp_exp and fp_recip are taken from rtl/ once they exist there
 sources="$rtl/pme_pkg.sv $rtl/clock_gate.sv $rtl/fp_add.sv $rtl/sram_64x256.sv"
 for unit in fp_exp fp_recip; do
