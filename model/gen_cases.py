@@ -44,6 +44,7 @@ CASES = (
     Case("odd", WORKLOAD_BOX, (31, 60, 10), 1877, (301, 302), 20),
     Case("single", WORKLOAD_BOX, (3, 4, 32), 1, (401, 402), 20),
     Case("pair", WORKLOAD_BOX, (3, 4, 31), 2, (501, 502), 19),
+    Case("row_start", WORKLOAD_BOX, (7, 63, 32), 70, (601, 602), 4),
     Case("box_b", SECOND_BOX, (7, 21, 5), 2048, (101, 102), 4, box_only=True),
 )
 

@@ -2022,7 +2022,7 @@ module pme_engine_tb;
   task automatic test_edges();
     int first;
     int sweeps;
-    string names [4] = '{"edge_zero", "odd", "single", "pair"};
+    string names [5] = '{"edge_zero", "odd", "single", "pair", "row_start"};
     start_up();
     sweeps = 0;
     foreach (names[n]) begin
