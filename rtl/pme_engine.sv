@@ -68,6 +68,7 @@ module pme_engine #(
   logic frame_error;
   logic fp_error;
   logic beat_accept;
+  logic share_starting;
   logic share_ending;
   logic sweep_enable;
   logic [5:0] copy_ix0;
@@ -106,6 +107,7 @@ module pme_engine #(
     .frame_error(frame_error),
     .fp_error(fp_error),
     .beat_accept(beat_accept),
+    .share_starting(share_starting),
     .share_ending(share_ending)
   );
 
@@ -310,6 +312,7 @@ module pme_engine #(
     .rst(rst),
     .test_en(scan_en),
     .beat_accept(beat_accept),
+    .share_starting(share_starting),
     .share_ending(share_ending),
     .beat_valid(beat_valid),
     .beat_last(beat_last),

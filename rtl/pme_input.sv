@@ -36,6 +36,7 @@ module pme_input #(
   output logic                         fp_error,
 
   output logic                         beat_accept,
+  output logic                         share_starting,
   output logic                         share_ending
 );
 
@@ -85,6 +86,7 @@ module pme_input #(
   assign valid_points[0] = !overrun & (remaining != 12'd0);
   assign valid_points[1] = !overrun & (remaining[11:1] != 11'd0);
   assign share_ending = accept & ending;
+  assign share_starting = accept & at_start;
 
   for (genvar p = 0; p < 2; p++) begin : g_check
     assign nonfinite[p] = (&in_data[64*p+30:64*p+23]) | (&in_data[64*p+62:64*p+55]);

@@ -6,6 +6,7 @@ module pme_sequencer #(
   input  logic        test_en,
 
   input  logic        beat_accept,
+  input  logic        share_starting,
   input  logic        share_ending,
   input  logic        beat_valid,
   input  logic        beat_last,
@@ -198,8 +199,11 @@ module pme_sequencer #(
   logic allow_next;
   logic hold_next;
 
+  // the state follows a share's first beat by an edge, so the beat itself
+  // keeps in_ready high, and a write at its edge counts as made in the sweep
   assign allow_next = (state_next == SWEEP)
-                    | (state_next == IDLE & factors_valid_next & !pending_next);
+                    | (state_next == IDLE & factors_valid_next & !pending_next)
+                    | share_starting;
 
   if (LANES == 1) begin : g_one_lane
     // a beat's events come a cycle late with one lane, so the input stays

@@ -60,6 +60,7 @@ pme_sequencer.sv#s/credits <= ALL_CREDITS;/credits <= ALL_CREDITS + 1'b1;/#tb_st
 pme_sequencer.sv#s/DRAIN_CYCLES = 4'd15/DRAIN_CYCLES = 4'd14/#tb_stream
 pme_sequencer.sv#s/assign hold_next = share_ending;/assign hold_next = 1'b0;/#tb_stream
 pme_sequencer.sv#s/stale_next = !count_good;/stale_next = stale;/#tb_stream
+pme_sequencer.sv#s/| share_starting;/| 1'b0;/#tb_stream
 pme_input.sv#s/assign count_last = remaining <= 12'd2;/assign count_last = remaining <= 12'd1;/#tb_stream
 pme_input.sv#s/overrun <= (overrun | count_last) \& !in_last;/overrun <= 1'b0;/#tb_stream
 pme_out_buffer.sv#s/assign push = beat_valid \& !(head_free \& queue_empty);/assign push = beat_valid \& !head_free;/#tb_stream

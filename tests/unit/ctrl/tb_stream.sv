@@ -46,6 +46,7 @@ module tb_stream;
   logic frame_error;
   logic fp_error;
   logic beat_accept;
+  logic share_starting;
   logic share_ending;
   logic sweep_enable;
   logic [5:0] copy_ix0;
@@ -63,7 +64,7 @@ module tb_stream;
     .point_kx(point_kx), .point_ky(point_ky), .point_kz(point_kz), .point_index(point_index),
     .beat_valid(beat_valid), .beat_last(beat_last), .share_first(share_first),
     .share_end(share_end), .frame_error(frame_error), .fp_error(fp_error),
-    .beat_accept(beat_accept), .share_ending(share_ending)
+    .beat_accept(beat_accept), .share_starting(share_starting), .share_ending(share_ending)
   );
 
   // sequencer
@@ -100,7 +101,7 @@ module tb_stream;
 
   pme_sequencer #(.LANES(LANES)) u_sequencer (
     .clk(clk), .rst(rst), .test_en(1'b0),
-    .beat_accept(beat_accept), .share_ending(share_ending),
+    .beat_accept(beat_accept), .share_starting(share_starting), .share_ending(share_ending),
     .beat_valid(beat_valid), .beat_last(beat_last), .share_first(share_first),
     .share_end(share_end), .frame_error(frame_error), .fp_error(fp_error),
     .in_ready(in_ready), .sweep_enable(sweep_enable),
@@ -252,6 +253,7 @@ module tb_stream;
   int share_cycles = -1;
   int stall_cycles = 0;
   int publish_count = 0;
+  int publish_cycle = -1;
   logic result_valid_seen;
   logic watch_gap = 1'b0;
   logic offer_held = 1'b0;
@@ -395,6 +397,7 @@ module tb_stream;
     if (watch_gap && in_valid && !in_ready && sweep_active && !rst && end_cycle < first_cycle) stall_cycles++;
     if (publish) begin
       publish_count++;
+      publish_cycle = cycle;
       result_valid_seen = sweep_result_valid;
     end
 
@@ -481,6 +484,51 @@ module tb_stream;
     if (!factors_valid) fail("factors not valid after a box change");
   endtask
 
+  // The write is driven so that it is carried out at edge a, where the first
+  // beat of a full share is accepted. The share must still take a beat every
+  // cycle, and the write must count as made during the sweep.
+  task automatic write_at_first_beat(string name);
+    int accepted_before;
+    int publish_before;
+    int waited;
+
+    accepted_before = accepted_total;
+    publish_before = publish_count;
+    @(posedge clk);
+    queue_share(2048, -1);
+    @(negedge clk);
+    #1;
+    if (!in_valid || !in_ready || !factors_valid || box_pending || sweep_active)
+      fail({"engine not idle and ready before the ", name, " write"});
+    drive(name, 1'b1);
+    @(posedge clk);
+    #1;
+    drive(name, 1'b0);
+    if (first_cycle != cycle) fail({"first beat not accepted at the edge of the ", name, " write"});
+    if (!in_ready) fail({"in_ready low after a share's first beat with a ", name, " write"});
+    wait_drained();
+    $display("%s write at the first beat: last beat %0d and publication %0d edges after the first", name,
+             end_cycle - first_cycle, publish_cycle - first_cycle);
+    if (accepted_total - accepted_before != 1024) fail($sformatf("%0d beats accepted", accepted_total - accepted_before));
+    if (end_cycle - first_cycle != 1023) fail($sformatf("share took %0d cycles to its last beat", end_cycle - first_cycle + 1));
+    if (publish_cycle - first_cycle > 1059) fail($sformatf("published %0d edges after the first beat", publish_cycle - first_cycle));
+    if (publish_count - publish_before != 1) fail("one sweep expected");
+
+    if (name == "box_change") begin
+      wait_cycles(2);
+      if (!status_loop_busy) fail("box change at the first beat did not start a loop after the sweep");
+      waited = 0;
+      while (!factors_valid && waited < 500) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!factors_valid) fail("factors not valid after the loop");
+    end else begin
+      if (!stale || factors_valid) fail({name, " write at the first beat did not leave the factors stale"});
+      box_change_and_wait();
+    end
+  endtask
+
   initial begin
     int publish_before;
     int loop_starts;
@@ -528,6 +576,11 @@ module tb_stream;
     if (stall_cycles != 0) fail("input stalled inside a share with out_ready high");
     if (publish_count - publish_before != 2) fail("two sweeps expected");
     if (!result_valid_seen) fail("clean sweep not valid");
+
+    // writes at the edge that accepts a share's first beat
+    write_at_first_beat("box_change");
+    write_at_first_beat("config_write");
+    write_at_first_beat("moduli_write_done");
 
     // random valid and ready over short shares
     live_ix0 = 6'd0;
