@@ -580,10 +580,12 @@ module pme_box_loop #(
     moduli_rdata <= host_accept ? 32'd0 : field;
   end
 
+  // A host write due at the first edge of reset is dropped, because the
+  // register file drops the access's answer at that edge.
   sram_64x256 u_moduli (
     .clk(clk),
     .ce(table_ce),
-    .we(table_we),
+    .we(table_we & !rst),
     .addr(table_addr),
     .wdata({160'd0, table_wdata}),
     .rdata(table_rdata)

@@ -32,6 +32,7 @@ module pme_engine #(
 
   // resets
   logic rst;
+  logic rst_q;
   logic port_rst;
 
   reset_sync u_core_reset (
@@ -233,7 +234,7 @@ module pme_engine #(
     .LANES(LANES)
   ) u_box_loop (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_q),
     .test_en(scan_en),
     .box_ax(box_ax),
     .box_bx(box_bx),
@@ -383,6 +384,7 @@ module pme_engine #(
     .clk(clk),
     .rst(rst),
     .test_en(scan_en),
+    .rst_q(rst_q),
     .port_req(port_req),
     .port_write(port_write),
     .port_addr(port_addr),

@@ -2,6 +2,7 @@ module pme_reg_file (
   input  logic             clk,
   input  logic             rst,
   input  logic             test_en,
+  output logic             rst_q,
 
   input  logic             port_req,
   input  logic             port_write,
@@ -58,6 +59,14 @@ module pme_reg_file (
 
   localparam logic [31:0] BLOCK_ID = 32'h504d_4501;
 
+  // Everything here and the box-change loop, which holds the moduli table,
+  // take their reset from rst_q, which changes only at a clk edge. rst asserts
+  // asynchronously and reaches its loads at different times, so an access
+  // completing at that edge could be answered without being carried out.
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   // handshake
   logic request;
   logic active;
@@ -81,7 +90,7 @@ module pme_reg_file (
   assign complete = active & (!moduli_access | moduli_ack);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       core_alive <= 1'b0;
       active <= 1'b0;
       abandoned <= 1'b0;
@@ -106,7 +115,7 @@ module pme_reg_file (
   always_ff @(posedge clk) begin
     if (!request) begin
       answered <= 1'b0;
-    end else if (complete & !abandoned & !rst) begin
+    end else if (complete & !abandoned & !rst_q) begin
       answered <= 1'b1;
     end
   end
@@ -132,8 +141,8 @@ module pme_reg_file (
   logic write_done;
   logic read_done;
 
-  assign write_done = complete & access_write & !rst;
-  assign read_done = complete & !access_write & !rst;
+  assign write_done = complete & access_write & !rst_q;
+  assign read_done = complete & !access_write & !rst_q;
 
   function automatic logic written(logic done, logic [15:0] addr, logic [15:0] target);
     return done & (addr == target);
@@ -221,7 +230,7 @@ module pme_reg_file (
   assign irq_event = {event_error, event_box_done, publish};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       box_change <= 1'b0;
       clear_errors <= 1'b0;
       config_write <= 1'b0;
@@ -266,7 +275,7 @@ module pme_reg_file (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       sweep_count <= '0;
       result_valid <= 1'b0;
     end else if (publish) begin

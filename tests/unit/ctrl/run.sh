@@ -13,14 +13,19 @@ run_bench() {
   name=$1
   rtl=$2
   tag=$3
-  common="$rtl/pme_pkg.sv $rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $here/ICGx1_ASAP7_75t_L.sv"
+  common="$rtl/pme_pkg.sv $rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv"
+  gate=$here/ICGx1_ASAP7_75t_L.sv
   case $name in
     tb_stream) units="$rtl/pme_input.sv $rtl/pme_sequencer.sv $rtl/pme_out_buffer.sv" ;;
     tb_handshake) units="$rtl/pme_reg_file.sv $rtl/pme_reg_port.sv" ;;
+    tb_reset_skew)
+      units="$rtl/pme_reg_file.sv"
+      gate=$here/ICGx1_ASAP7_75t_L_skewed.sv
+      ;;
   esac
   obj=$build/obj_${name}_$tag
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
-      -Mdir "$obj" $common $units "$here/$name.sv" >"$obj.build.log" 2>&1; then
+      -Mdir "$obj" $common "$gate" $units "$here/$name.sv" >"$obj.build.log" 2>&1; then
     echo "$name ($tag): build failed, see $obj.build.log"
     return 1
   fi
@@ -67,13 +72,16 @@ pme_reg_file.sv#s/    if (!request) begin/    if (!request | rst) begin/#tb_hand
 pme_reg_file.sv#s/2'd2: read_value = {{16{sum_word\[79\]}}/2'd2: read_value = {{16{1'b0}}/#tb_handshake
 pme_reg_port.sv#s/assign answer = acknowledge \& (state == REQUEST | state == RETRY);/assign answer = acknowledge \& state == RETRY;/#tb_handshake
 pme_reg_port.sv#s/assign reg_ack = ack_q \& !rst;/assign reg_ack = ack_q;/#tb_handshake
+pme_reg_file.sv#s/complete \& !abandoned \& !rst_q)/complete \& !abandoned \& !rst)/#tb_reset_skew
+pme_reg_file.sv#s/assign write_done = complete \& access_write \& !rst_q;/assign write_done = complete \& access_write \& !rst;/#tb_reset_skew
+pme_reg_file.sv#s/assign read_done = complete \& !access_write \& !rst_q;/assign read_done = complete \& !access_write \& !rst;/#tb_reset_skew
 LIST
   echo "ctrl broken copies: $passed caught, $failed missed"
   [ "$failed" -eq 0 ]
   exit
 fi
 
-for bench in tb_stream tb_handshake; do
+for bench in tb_stream tb_handshake tb_reset_skew; do
   if run_bench $bench "$root/rtl" rtl; then
     passed=$((passed + 1))
   else
