@@ -592,7 +592,7 @@ module pme_box_loop #(
     moduli_rdata <= host_accept ? 32'd0 : field;
   end
 
-  // A host write due at the first edge of reset is dropped, because the
+  // a host write due at the first edge of reset is dropped, because the
   // register file drops the access's answer at that edge.
   sram_64x256 u_moduli (
     .clk(clk),

@@ -59,7 +59,7 @@ module pme_reg_file (
 
   localparam logic [31:0] BLOCK_ID = 32'h504d_4501;
 
-  // Everything here and the box-change loop, which holds the moduli table,
+  // everything here and the box-change loop, which holds the moduli table,
   // take their reset from rst_q, which changes only at a clk edge. rst asserts
   // asynchronously and reaches its loads at different times, so an access
   // completing at that edge could be answered without being carried out.

@@ -70,7 +70,7 @@ module tb_reset_skew;
   end
 
   // port side
-  // A request that a core reset has held for four cycles can no longer be
+  // a request that a core reset has held for four cycles can no longer be
   // answered, so the port withdraws it, waits for the core, and repeats it.
   task automatic attempt(logic write, logic [15:0] addr, logic [31:0] wdata, output logic answered,
                          output logic [31:0] rdata);
@@ -169,7 +169,7 @@ module tb_reset_skew;
     join
     if (data !== expected[0]) fail($sformatf("read of BOX_AX gave %h", data));
 
-    // A core reset asserted at every offset from 1.5 cycles before to half a
+    // a core reset asserted at every offset from 1.5 cycles before to half a
     // cycle after the edge that completes a write must leave it either carried
     // out and answered, or neither until it is repeated after the reset.
     carried = 0;
@@ -202,7 +202,7 @@ module tb_reset_skew;
     end
     $display("writes: %0d answered before the reset, %0d repeated after it", carried, cut);
 
-    // The same for a read, which follows a read of another register so that a
+    // the same for a read, which follows a read of another register so that a
     // load of core_rdata shows.
     carried = 0;
     cut = 0;
