@@ -139,7 +139,8 @@ edge ``a+7`` and leaves at edge ``a+8`` when ``out_ready`` is high from edge
 output buffer and the input is held off until the buffer has drained, so the
 8-cycle latency returns within 10 cycles of ``out_ready`` rising. The engine
 holds exactly 10 credits, one for each beat between acceptance and departure.
-With ``out_ready`` held high it accepts a beat every cycle.
+With ``out_ready`` held high it accepts a beat every cycle, or every other
+cycle when the engine is built with ``LANES = 1``.
 
 A sweep is the processing of one share. It starts with the first beat
 accepted while the factors are valid. It ends at the beat that carries
@@ -152,9 +153,10 @@ accepted and leave as 0 + 0i, and the next share starts at the beat after
 
 After the last beat of a sweep, ``in_ready`` stays low until the energy and
 virial of the sweep have been published, which happens at most 1,060 cycles
-after the sweep's first beat for a share of 2,048 points. The results are
-readable from the first edge at which ``in_ready`` is high again. This is the
-only gap between back-to-back sweeps.
+after the sweep's first beat for a share of 2,048 points (2,084 cycles with
+``LANES = 1``). The results are readable from the first edge at which
+``in_ready`` is high again. This is the only gap between back-to-back
+sweeps.
 
 Register port
 -------------

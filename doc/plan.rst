@@ -108,9 +108,10 @@ of lanes. Points go to lanes by their offset in the share (lane = offset mod
 ``LANES``), and each lane has 8/``LANES`` banks. ``LANES = 2`` is the
 design. ``LANES = 1`` elaborates with one lane serving both points of a beat
 and was synthesized only to decide the size (runs record). It keeps the
-two-lane loop schedule, so its loop takes 8,251 cycles for 2,048 points, and
-it is not verified. ``LANES = 3`` would need a ninth bank and a tenth
-macro.
+two-lane loop schedule, so its loop takes 8,251 cycles for 2,048 points. Of
+this build only the stream path is verified, by the stream unit testbench
+elaborated with ``LANES = 1`` around the real lane. ``LANES = 3`` would need a
+ninth bank and a tenth macro.
 
 Stream pipeline
 ---------------
@@ -157,6 +158,20 @@ Only the bank of the point's index is enabled, and only for a valid point.
 In a sweep each lane reads one bank for 256 consecutive beats, so each bank
 is enabled on 256 of the 1,060 cycles of a share (24%) and on none while
 idle.
+
+With one lane, point 0 of a beat enters the lane at edge 0 and point 1 at
+edge 1. The lane hands its scaled point to the output buffer from ahead of
+its output register, and the buffer holds point 0 for one edge, so the head
+register takes the whole beat at edge 7 as with two lanes, and the beat's
+events keep the two-lane timing. The input is held off for the edge after
+every accepted beat. Point 1's terms reach the sums an edge later, at edge
+18, so the drain before the conversion and the wait for the lane to empty
+before a loop are one cycle longer. A full share's last beat is then accepted
+at edge 2,046 and its results are published at edge 2,083. The scaled point
+runs from the multipliers' last stage to the registers at the east edge with
+no register at the lane end, and through the buffer's 2:1 mux into the head
+register. The block is laid out only with two lanes, so this path has not
+been timed in a layout.
 
 Credits
 ~~~~~~~

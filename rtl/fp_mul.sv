@@ -6,7 +6,8 @@ module fp_mul (
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic        out_valid,
-  output logic [31:0] y
+  output logic [31:0] y,
+  output logic [31:0] y_next
 );
 
   localparam logic [1:0] CLASS_NORMAL = 2'd0;
@@ -280,5 +281,7 @@ module fp_mul (
   always_ff @(posedge output_clock) begin
     y <= result;
   end
+
+  assign y_next = result;
 
 endmodule

@@ -209,14 +209,10 @@ module pme_input #(
   end else begin : g_one_lane
 
     // the single lane takes point 0 at the accepting edge and point 1 at the
-    // next one. Beat events wait for point 1, so that everything downstream
-    // sees a beat once both of its points have entered the lane
+    // next one. The beat's events keep the two-lane timing, because the lane
+    // hands point 1's product to the output buffer an edge early
     logic second_pending;
     logic second_valid;
-    logic second_last;
-    logic second_end;
-    logic second_frame_error;
-    logic second_fp_error;
     logic [31:0] second_re;
     logic [31:0] second_im;
     logic second_zero;
@@ -271,10 +267,6 @@ module pme_input #(
       if (rst) begin
         second_pending <= 1'b0;
         second_valid <= 1'b0;
-        second_last <= 1'b0;
-        second_end <= 1'b0;
-        second_frame_error <= 1'b0;
-        second_fp_error <= 1'b0;
         point_valid <= '0;
         beat_valid <= 1'b0;
         beat_last <= 1'b0;
@@ -284,16 +276,12 @@ module pme_input #(
       end else begin
         second_pending <= accept;
         second_valid <= accept & valid_points[1];
-        second_last <= accept & in_last;
-        second_end <= accept & ending;
-        second_frame_error <= accept & mismatch;
-        second_fp_error <= accept & beat_fp_error;
         point_valid[0] <= accept ? valid_points[0] : second_valid;
-        beat_valid <= second_pending;
-        beat_last <= second_last;
-        share_end <= second_end;
-        frame_error <= second_frame_error;
-        fp_error <= second_fp_error;
+        beat_valid <= accept;
+        beat_last <= accept & in_last;
+        share_end <= accept & ending;
+        frame_error <= accept & mismatch;
+        fp_error <= accept & beat_fp_error;
       end
     end
 

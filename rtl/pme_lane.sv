@@ -105,6 +105,8 @@ module pme_lane #(
   logic add_in_valid;
   logic [31:0] add_a;
   logic [31:0] add_b;
+  logic [31:0] product_re;
+  logic [31:0] product_im;
 
   // stage valid bits
   assign live = point_valid & ~point_zero;
@@ -335,7 +337,8 @@ module pme_lane #(
     .a(mul_a[0]),
     .b(mul_b[0]),
     .out_valid(mul_valid[0]),
-    .y(mul_y[0])
+    .y(mul_y[0]),
+    .y_next()
   );
 
   fp_mul u_im_square (
@@ -346,7 +349,8 @@ module pme_lane #(
     .a(mul_a[1]),
     .b(mul_b[1]),
     .out_valid(mul_valid[1]),
-    .y(mul_y[1])
+    .y(mul_y[1]),
+    .y_next()
   );
 
   fp_mul u_scale_re (
@@ -357,7 +361,8 @@ module pme_lane #(
     .a(mul_a[2]),
     .b(mul_b[2]),
     .out_valid(mul_valid[2]),
-    .y(mul_y[2])
+    .y(mul_y[2]),
+    .y_next(product_re)
   );
 
   fp_mul u_scale_im (
@@ -368,7 +373,8 @@ module pme_lane #(
     .a(mul_a[3]),
     .b(mul_b[3]),
     .out_valid(mul_valid[3]),
-    .y(mul_y[3])
+    .y(mul_y[3]),
+    .y_next(product_im)
   );
 
   fp_mul u_energy (
@@ -379,7 +385,8 @@ module pme_lane #(
     .a(mul_a[4]),
     .b(mul_b[4]),
     .out_valid(mul_valid[4]),
-    .y(mul_y[4])
+    .y(mul_y[4]),
+    .y_next()
   );
 
   fp_mul u_weight (
@@ -390,7 +397,8 @@ module pme_lane #(
     .a(mul_a[5]),
     .b(mul_b[5]),
     .out_valid(mul_valid[5]),
-    .y(mul_y[5])
+    .y(mul_y[5]),
+    .y_next()
   );
 
   fp_add u_magnitude (
@@ -405,8 +413,16 @@ module pme_lane #(
   );
 
   // outputs
-  assign scaled_re = mul_y[2];
-  assign scaled_im = mul_y[3];
+  if (LANES == 1) begin : g_one_lane
+    // the product is handed on ahead of the output register and registered
+    // in the output buffer at the east edge. Point 1 of a beat enters a
+    // cycle behind point 0, and this keeps its latency at 8 cycles
+    assign scaled_re = product_re;
+    assign scaled_im = product_im;
+  end else begin : g_two_lanes
+    assign scaled_re = mul_y[2];
+    assign scaled_im = mul_y[3];
+  end
   assign term_valid = stage_valid[12];
   assign term_e = energy_stage12;
   assign term_v = mul_y[5];

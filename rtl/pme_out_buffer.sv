@@ -24,7 +24,8 @@ module pme_out_buffer #(
   if (LANES == 2) begin : g_two_lanes
     assign arriving = {beat_last, scaled_im[1], scaled_re[1], scaled_im[0], scaled_re[0]};
   end else begin : g_one_lane
-    // the lane delivers point 0 one cycle ahead of point 1
+    // the lane's products arrive unregistered, point 0 a cycle ahead of
+    // point 1, so point 0 is held here for that cycle
     logic [31:0] first_re;
     logic [31:0] first_im;
 

@@ -65,11 +65,13 @@ module pme_sequencer #(
   localparam int CREDIT_WIDTH = $clog2(pme_pkg::CREDITS + 1);
   localparam logic [CREDIT_WIDTH-1:0] ALL_CREDITS = CREDIT_WIDTH'(pme_pkg::CREDITS);
 
-  // the last term of a share is in the sums 17 edges after its beat
-  localparam logic [3:0] DRAIN_CYCLES = 4'd15;
+  // the last term of a share is in the sums 17 edges after its beat, and an
+  // edge later with one lane, which takes point 1 a cycle behind point 0
+  localparam int DRAIN_WIDTH = 4 + int'(LANES == 1);
+  localparam logic [DRAIN_WIDTH-1:0] DRAIN_CYCLES = 4'd15 + DRAIN_WIDTH'(LANES == 1);
 
-  // a beat has left the lanes' multipliers 13 edges after acceptance
-  localparam logic [3:0] QUIET_CYCLES = 4'd12;
+  // a beat has left the lanes' multipliers 13 edges after acceptance, 14 with one lane
+  localparam logic [3:0] QUIET_CYCLES = 4'd12 + 4'(LANES == 1);
 
   logic unused;
   assign unused = test_en;
@@ -84,7 +86,7 @@ module pme_sequencer #(
   logic leave_seen;
   logic [CREDIT_WIDTH-1:0] credits;
   logic [CREDIT_WIDTH-1:0] credits_next;
-  logic [3:0] drain_count;
+  logic [DRAIN_WIDTH-1:0] drain_count;
   logic [3:0] quiet_count;
   logic sweep_error;
   logic start_request;
@@ -134,7 +136,7 @@ module pme_sequencer #(
       end
 
       DRAIN: begin
-        if (drain_count == 4'd0) begin
+        if (drain_count == '0) begin
           state_next = CONVERT;
         end
       end
@@ -206,19 +208,8 @@ module pme_sequencer #(
                     | share_starting;
 
   if (LANES == 1) begin : g_one_lane
-    // a beat's events come a cycle late with one lane, so the input stays
-    // held off for that cycle after the share's last beat
-    logic ending_seen;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        ending_seen <= 1'b0;
-      end else begin
-        ending_seen <= share_ending;
-      end
-    end
-
-    assign hold_next = share_ending | beat_accept | ending_seen;
+    // one lane takes a beat every other cycle
+    assign hold_next = share_ending | beat_accept;
   end else begin : g_two_lanes
     assign hold_next = share_ending;
   end
@@ -248,7 +239,7 @@ module pme_sequencer #(
       credits <= credits_next;
       if (state_next == DRAIN & state != DRAIN) begin
         drain_count <= DRAIN_CYCLES;
-      end else if (drain_count != 4'd0) begin
+      end else if (drain_count != '0) begin
         drain_count <= drain_count - 1'b1;
       end
       if (beat_valid) begin
@@ -257,7 +248,7 @@ module pme_sequencer #(
         quiet_count <= quiet_count - 1'b1;
       end
       loop_start <= start_loop & count_good;
-      convert <= state == DRAIN & drain_count == 4'd0;
+      convert <= state == DRAIN & drain_count == '0;
     end
   end
 

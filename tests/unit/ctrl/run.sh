@@ -14,20 +14,27 @@ run_bench() {
   rtl=$2
   tag=$3
   common="$rtl/pme_pkg.sv $rtl/clock_gate.sv $rtl/sync_2ff.sv $rtl/reset_sync.sv $here/ICGx1_ASAP7_75t_L.sv"
+  top=$name
+  options=
   case $name in
     tb_stream) units="$rtl/pme_input.sv $rtl/pme_sequencer.sv $rtl/pme_out_buffer.sv" ;;
+    tb_stream_one_lane)
+      top=tb_stream
+      options=-GLANES=1
+      units="$rtl/pme_input.sv $rtl/pme_sequencer.sv $rtl/pme_out_buffer.sv $rtl/pme_lane.sv $rtl/fp_mul.sv
+        $rtl/fp_add.sv $rtl/sram_256x64.sv $root/tests/unit/lane/fakeram_256x64.sv" ;;
     tb_handshake) units="$rtl/pme_reg_file.sv $rtl/pme_reg_port.sv" ;;
   esac
   obj=$build/obj_${name}_$tag
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$name" \
-      -Mdir "$obj" $common $units "$here/$name.sv" >"$obj.build.log" 2>&1; then
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" $options \
+      -Mdir "$obj" $common $units "$here/$top.sv" >"$obj.build.log" 2>&1; then
     echo "$name ($tag): build failed, see $obj.build.log"
     return 1
   fi
   for seed in 1 2 3; do
     log=$obj.seed$seed.log
-    timeout 300 "$obj/V$name" +verilator+seed+$seed >"$log" 2>&1
-    if ! grep -q "^PASS $name" "$log" || grep -q FAIL "$log"; then
+    timeout 300 "$obj/V$top" +verilator+seed+$seed >"$log" 2>&1
+    if ! grep -q "^PASS $top" "$log" || grep -q FAIL "$log"; then
       echo "$name ($tag) seed $seed: failed"
       grep -m 5 FAIL "$log"
       return 1
@@ -64,6 +71,10 @@ pme_sequencer.sv#s/| share_starting;/| 1'b0;/#tb_stream
 pme_input.sv#s/assign count_last = remaining <= 12'd2;/assign count_last = remaining <= 12'd1;/#tb_stream
 pme_input.sv#s/overrun <= (overrun | count_last) \& !in_last;/overrun <= 1'b0;/#tb_stream
 pme_out_buffer.sv#s/assign push = beat_valid \& !(head_free \& queue_empty);/assign push = beat_valid \& !head_free;/#tb_stream
+pme_input.sv#/g_one_lane/,$s/beat_valid <= accept;/beat_valid <= second_pending;/#tb_stream_one_lane
+pme_lane.sv#s/assign scaled_re = product_re;/assign scaled_re = mul_y[2];/#tb_stream_one_lane
+pme_sequencer.sv#s/DRAIN_CYCLES = 4'd15 + DRAIN_WIDTH'(LANES == 1);/DRAIN_CYCLES = 4'd15;/#tb_stream_one_lane
+pme_sequencer.sv#s/assign hold_next = share_ending | beat_accept;/assign hold_next = share_ending;/#tb_stream_one_lane
 pme_reg_file.sv#s/    if (!request) begin/    if (!request | rst) begin/#tb_handshake
 pme_reg_file.sv#s/2'd2: read_value = {{16{sum_word\[79\]}}/2'd2: read_value = {{16{1'b0}}/#tb_handshake
 pme_reg_port.sv#s/assign answer = acknowledge \& (state == REQUEST | state == RETRY);/assign answer = acknowledge \& state == RETRY;/#tb_handshake
@@ -74,7 +85,7 @@ LIST
   exit
 fi
 
-for bench in tb_stream tb_handshake; do
+for bench in tb_stream tb_stream_one_lane tb_handshake; do
   if run_bench $bench "$root/rtl" rtl; then
     passed=$((passed + 1))
   else

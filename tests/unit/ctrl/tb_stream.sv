@@ -1,8 +1,15 @@
 `timescale 1ps/1ps
 
-module tb_stream;
+module tb_stream #(
+  parameter int LANES = 2
+);
 
-  localparam int LANES = 2;
+  localparam int INDEX_WIDTH = $clog2(pme_pkg::MAX_POINTS / LANES);
+
+  // a full share takes 2,048 / LANES + 36 cycles, as one lane takes a beat
+  // every other cycle
+  localparam int SPACING = 2 / LANES;
+  localparam int SHARE_CYCLES = pme_pkg::MAX_POINTS / LANES + 36;
   localparam int PERIOD = 909;
   localparam int LOOP_CYCLES = 60;
   localparam int TENSOR_CYCLES = 16;
@@ -38,7 +45,7 @@ module tb_stream;
   logic [LANES-1:0][6:0] point_kx;
   logic [LANES-1:0][6:0] point_ky;
   logic [LANES-1:0][5:0] point_kz;
-  logic [9:0] point_index;
+  logic [INDEX_WIDTH-1:0] point_index;
   logic beat_valid;
   logic beat_last;
   logic share_first;
@@ -120,22 +127,44 @@ module tb_stream;
     .publish(publish), .event_box_done(event_box_done), .event_error(event_error)
   );
 
-  // lanes: factor 1 for a valid point, edge 0 to edge 6
+  // lanes
   logic [LANES-1:0][31:0] scaled_re;
   logic [LANES-1:0][31:0] scaled_im;
-  logic [6:1][LANES-1:0] lane_valid;
-  logic [6:1][LANES-1:0][31:0] lane_re;
-  logic [6:1][LANES-1:0][31:0] lane_im;
+  logic loop_mode = 1'b0;
+  logic bank_write = 1'b0;
+  logic [INDEX_WIDTH-1:0] bank_write_index;
+  logic [63:0] bank_write_data;
 
-  always_ff @(posedge clk) begin
-    lane_valid <= {lane_valid[5:1], point_valid};
-    lane_re <= {lane_re[5:1], point_re};
-    lane_im <= {lane_im[5:1], point_im};
-  end
+  if (LANES == 2) begin : g_model
+    // factor 1 for a valid point, edge 0 to edge 6
+    logic [6:1][LANES-1:0] lane_valid;
+    logic [6:1][LANES-1:0][31:0] lane_re;
+    logic [6:1][LANES-1:0][31:0] lane_im;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    assign scaled_re[l] = lane_valid[6][l] ? lane_re[6][l] : 32'd0;
-    assign scaled_im[l] = lane_valid[6][l] ? lane_im[6][l] : 32'd0;
+    always_ff @(posedge clk) begin
+      lane_valid <= {lane_valid[5:1], point_valid};
+      lane_re <= {lane_re[5:1], point_re};
+      lane_im <= {lane_im[5:1], point_im};
+    end
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign scaled_re[l] = lane_valid[6][l] ? lane_re[6][l] : 32'd0;
+      assign scaled_im[l] = lane_valid[6][l] ? lane_im[6][l] : 32'd0;
+    end
+  end else begin : g_lane
+    // the real lane, since its output timing is part of the one-lane stream
+    pme_lane #(.LANES(1)) u_lane (
+      .clk(clk), .rst(rst), .test_en(1'b0),
+      .point_valid(point_valid[0]), .point_re(point_re[0]), .point_im(point_im[0]),
+      .point_zero(point_zero[0]), .point_interior(point_interior[0]),
+      .point_kx(point_kx[0]), .point_ky(point_ky[0]), .point_kz(point_kz[0]), .point_index(point_index),
+      .scaled_re(scaled_re[0]), .scaled_im(scaled_im[0]),
+      .term_valid(), .term_e(), .term_v(), .term_kx(), .term_ky(), .term_kz(),
+      .bank_write(bank_write), .bank_write_index(bank_write_index), .bank_write_data(bank_write_data),
+      .loop_mode(loop_mode), .loop_mul_valid('0), .loop_mul_a('0), .loop_mul_b('0),
+      .loop_add_valid(1'b0), .loop_add_a('0), .loop_add_b('0),
+      .mul_valid(), .mul_y(), .add_valid(), .add_y()
+    );
   end
 
   pme_out_buffer #(.LANES(LANES)) u_out_buffer (
@@ -257,14 +286,43 @@ module tb_stream;
   logic result_valid_seen;
   logic watch_gap = 1'b0;
   logic offer_held = 1'b0;
+  logic expect_second = 1'b0;
+  logic previous_accept = 1'b0;
 
   function automatic logic nonfinite(logic [31:0] value);
     return value[30:23] == 8'hff;
   endfunction
 
+  // with one lane, the factor of bank word w is 2^(w mod 7 - 3), so every
+  // product is exact and tells which word it came from
+  function automatic logic [31:0] factor(int word);
+    return {1'b0, 8'(124 + word % 7), 23'd0};
+  endfunction
+
+  function automatic logic [31:0] scaled(logic [31:0] value, int word);
+    if (nonfinite(value)) return pme_pkg::FP_QNAN;
+    return {value[31], value[30:23] + 8'(word % 7) - 8'd3, value[22:0]};
+  endfunction
+
+  task automatic check_point(int lane, int p);
+    if (point_re[lane] != expect_re[p] || point_im[lane] != expect_im[p]) fail($sformatf("point %0d data", p));
+    if (expect_valid[p]) begin
+      if (point_kx[lane] != expect_kx[p] || point_ky[lane] != expect_ky[p] || point_kz[lane] != expect_kz[p])
+        fail($sformatf("point %0d indices %0d %0d %0d expected %0d %0d %0d", p,
+                       $signed(point_kx[lane]), $signed(point_ky[lane]), point_kz[lane],
+                       $signed(expect_kx[p]), $signed(expect_ky[p]), expect_kz[p]));
+      if (point_zero[lane] != expect_zero[p]) fail($sformatf("point %0d zero flag", p));
+      if (point_interior[lane] != expect_interior[p]) fail($sformatf("point %0d interior flag", p));
+      if (point_index != INDEX_WIDTH'(LANES == 1 ? 2 * expect_index + p : expect_index))
+        fail($sformatf("point index %0d expected %0d", point_index, LANES == 1 ? 2 * expect_index + p : expect_index));
+    end
+  endtask
+
   always @(posedge clk) begin
     logic accept;
     logic leave;
+    logic [1:0][31:0] out_re;
+    logic [1:0][31:0] out_im;
 
     cycle++;
     accept = in_valid & in_ready;
@@ -285,34 +343,34 @@ module tb_stream;
       share_cycles = cycle - 1 - first_cycle;
     end
 
-    // input stage outputs of the previous edge
+    // input stage outputs of the previous edge. With one lane, the beat's
+    // events and point 0 come at that edge and point 1 at the next.
     if (!rst) begin
       if (beat_valid != expect_beat) fail($sformatf("beat_valid %0b expected %0b", beat_valid, expect_beat));
       if (expect_beat) begin
-        if (point_valid != expect_valid) fail($sformatf("point_valid %b expected %b", point_valid, expect_valid));
         if (beat_last != expect_last) fail("beat_last");
         if (share_first != expect_first) fail($sformatf("share_first %0b expected %0b", share_first, expect_first));
         if (accumulator_clear != expect_first) fail("accumulator clear");
         if (share_end != expect_end) fail($sformatf("share_end %0b expected %0b", share_end, expect_end));
         if (frame_error != expect_frame) fail($sformatf("frame_error %0b expected %0b", frame_error, expect_frame));
         if (fp_error != expect_fp) fail($sformatf("fp_error %0b expected %0b", fp_error, expect_fp));
-        for (int p = 0; p < 2; p++) begin
-          if (point_re[p] != expect_re[p] || point_im[p] != expect_im[p]) fail($sformatf("point %0d data", p));
-          if (expect_valid[p]) begin
-            if (point_kx[p] != expect_kx[p] || point_ky[p] != expect_ky[p] || point_kz[p] != expect_kz[p])
-              fail($sformatf("point %0d indices %0d %0d %0d expected %0d %0d %0d", p,
-                             $signed(point_kx[p]), $signed(point_ky[p]), point_kz[p],
-                             $signed(expect_kx[p]), $signed(expect_ky[p]), expect_kz[p]));
-            if (point_zero[p] != expect_zero[p]) fail($sformatf("point %0d zero flag", p));
-            if (point_interior[p] != expect_interior[p]) fail($sformatf("point %0d interior flag", p));
-            if (point_index != 10'(expect_index)) fail($sformatf("point index %0d expected %0d", point_index, expect_index));
-          end
-        end
       end else begin
-        if (point_valid != '0) fail("point_valid without a beat");
         if (share_first | share_end | frame_error | fp_error) fail("event without a beat");
       end
+      if (LANES == 2 && expect_beat) begin
+        if (point_valid != expect_valid) fail($sformatf("point_valid %b expected %b", point_valid, expect_valid));
+        check_point(0, 0);
+        check_point(1, 1);
+      end else if (LANES == 1 && (expect_beat || expect_second)) begin
+        if (expect_beat && expect_second) fail("beats on consecutive edges with one lane");
+        if (point_valid[0] != expect_valid[expect_second])
+          fail($sformatf("point %0d valid %b expected %b", expect_second, point_valid[0], expect_valid[expect_second]));
+        check_point(0, int'(expect_second));
+      end else begin
+        if (point_valid != '0) fail("point_valid without a beat");
+      end
     end
+    expect_second = expect_beat & !rst & LANES == 1;
 
     // reference for the beat accepted at this edge
     expect_beat = accept & !rst;
@@ -364,16 +422,27 @@ module tb_stream;
       for (int p = 0; p < 2; p++) begin
         expect_re[p] = expect_valid[p] ? in_data[64*p +: 32] : 32'd0;
         expect_im[p] = expect_valid[p] ? in_data[64*p+32 +: 32] : 32'd0;
+        if (LANES == 1) begin
+          int word;
+          word = ref_offset - 2 + p;
+          out_re[p] = expect_valid[p] && !expect_zero[p] ? scaled(expect_re[p], word) : 32'd0;
+          out_im[p] = expect_valid[p] && !expect_zero[p] ? scaled(expect_im[p], word) : 32'd0;
+        end else begin
+          out_re[p] = expect_re[p];
+          out_im[p] = expect_im[p];
+        end
       end
       expect_fp = (expect_valid[0] & (nonfinite(in_data[31:0]) | nonfinite(in_data[63:32])))
                 | (expect_valid[1] & (nonfinite(in_data[95:64]) | nonfinite(in_data[127:96])));
-      flight.push_back('{data: {expect_im[1], expect_re[1], expect_im[0], expect_re[0]},
+      flight.push_back('{data: {out_im[1], out_re[1], out_im[0], out_re[0]},
                          last: in_last, accepted: cycle});
       accepted_total++;
     end
 
-    // the convert pulse follows the share's last beat by 17 edges
-    if (!rst && convert && cycle - 1 != end_cycle + 17) fail($sformatf("convert at %0d, share ended at %0d", cycle - 1, end_cycle));
+    // the convert pulse follows the share's last beat by 17 edges, 18 with
+    // one lane, whose last point enters the lane an edge later
+    if (!rst && convert && cycle - 1 != end_cycle + 17 + int'(LANES == 1))
+      fail($sformatf("convert at %0d, share ended at %0d", cycle - 1, end_cycle));
 
     // output side
     if (!rst && leave) begin
@@ -393,8 +462,10 @@ module tb_stream;
     if (!out_ready) last_ready_low = cycle;
     if (flight.size() > pme_pkg::CREDITS) fail($sformatf("%0d beats in flight", flight.size()));
 
-    // throughput and the gap after a share
-    if (watch_gap && in_valid && !in_ready && sweep_active && !rst && end_cycle < first_cycle) stall_cycles++;
+    // throughput and the gap after a share. One lane holds off the input for
+    // the cycle after each beat and for no other.
+    if (watch_gap && in_valid && !in_ready && sweep_active && !rst && end_cycle < first_cycle
+        && !(LANES == 1 && previous_accept)) stall_cycles++;
     if (publish) begin
       publish_count++;
       publish_cycle = cycle;
@@ -405,6 +476,7 @@ module tb_stream;
       void'(source.pop_front());
     end
     offer_held = in_valid & !accept;
+    previous_accept = accept;
   end
 
   // source and sink, driven away from the sampling edge
@@ -472,6 +544,20 @@ module tb_stream;
     if (waited >= limit) fail("stream did not drain");
   endtask
 
+  task automatic load_banks();
+    for (int word = 0; word < pme_pkg::MAX_POINTS; word++) begin
+      @(negedge clk);
+      loop_mode = 1'b1;
+      bank_write = 1'b1;
+      bank_write_index = INDEX_WIDTH'(word);
+      bank_write_data = {32'd0, factor(word)};
+    end
+    @(negedge clk);
+    bank_write = 1'b0;
+    repeat (3) @(negedge clk);
+    loop_mode = 1'b0;
+  endtask
+
   task automatic box_change_and_wait();
     int waited;
     pulse("box_change");
@@ -505,13 +591,19 @@ module tb_stream;
     #1;
     drive(name, 1'b0);
     if (first_cycle != cycle) fail({"first beat not accepted at the edge of the ", name, " write"});
+    if (LANES == 1) begin
+      @(posedge clk);
+      #1;
+    end
     if (!in_ready) fail({"in_ready low after a share's first beat with a ", name, " write"});
     wait_drained();
     $display("%s write at the first beat: last beat %0d and publication %0d edges after the first", name,
              end_cycle - first_cycle, publish_cycle - first_cycle);
     if (accepted_total - accepted_before != 1024) fail($sformatf("%0d beats accepted", accepted_total - accepted_before));
-    if (end_cycle - first_cycle != 1023) fail($sformatf("share took %0d cycles to its last beat", end_cycle - first_cycle + 1));
-    if (publish_cycle - first_cycle > 1059) fail($sformatf("published %0d edges after the first beat", publish_cycle - first_cycle));
+    if (end_cycle - first_cycle != 1023 * SPACING)
+      fail($sformatf("share took %0d cycles to its last beat", end_cycle - first_cycle + 1));
+    if (publish_cycle - first_cycle > SHARE_CYCLES - 1)
+      fail($sformatf("published %0d edges after the first beat", publish_cycle - first_cycle));
     if (publish_count - publish_before != 1) fail("one sweep expected");
 
     if (name == "box_change") begin
@@ -551,6 +643,7 @@ module tb_stream;
     wait_cycles(5);
     rst_n = 1'b1;
     wait_cycles(5);
+    if (LANES == 1) load_banks();
 
     // nothing is accepted before a box change
     queue_share(4, -1);
@@ -572,7 +665,7 @@ module tb_stream;
     watch_gap = 1'b0;
     $display("sustained: share_cycles %0d, stalls inside a share %0d, sweeps %0d", share_cycles,
              stall_cycles, publish_count - publish_before);
-    if (share_cycles < 0 || share_cycles > 1060) fail($sformatf("share_cycles %0d", share_cycles));
+    if (share_cycles < 0 || share_cycles > SHARE_CYCLES) fail($sformatf("share_cycles %0d", share_cycles));
     if (stall_cycles != 0) fail("input stalled inside a share with out_ready high");
     if (publish_count - publish_before != 2) fail("two sweeps expected");
     if (!result_valid_seen) fail("clean sweep not valid");
