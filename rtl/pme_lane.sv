@@ -405,8 +405,18 @@ module pme_lane #(
   );
 
   // outputs
-  assign scaled_re = mul_y[2];
-  assign scaled_im = mul_y[3];
+  if (LANES == 1) begin : g_one_lane
+    // point 1 of a beat enters a cycle behind point 0, so its product is
+    // taken ahead of the multiplier's output register and registered in the
+    // output buffer, which keeps the latency at 8 cycles. The product is
+    // reached by name so that fp_mul, and with it the two-lane build, stays
+    // as it is
+    assign scaled_re = u_scale_re.result;
+    assign scaled_im = u_scale_im.result;
+  end else begin : g_two_lanes
+    assign scaled_re = mul_y[2];
+    assign scaled_im = mul_y[3];
+  end
   assign term_valid = stage_valid[12];
   assign term_e = energy_stage12;
   assign term_v = mul_y[5];
