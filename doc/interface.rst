@@ -140,23 +140,27 @@ output buffer and the input is held off until the buffer has drained, so the
 8-cycle latency returns within 10 cycles of ``out_ready`` rising. The engine
 holds exactly 10 credits, one for each beat between acceptance and departure.
 With ``out_ready`` held high it accepts a beat every cycle, or every other
-cycle when the engine is built with ``LANES = 1``.
+cycle when the engine is built with ``LANES = 1``. Every other stream rule,
+the 8-cycle latency included, holds for both lane counts, except that one lane
+at its half rate never uses all the credits, so its input is not held off
+while the buffer drains.
 
-A sweep is the processing of one share. It starts with the first beat
-accepted while the factors are valid. It ends at the beat that carries
-``in_last`` or the count's last point, whichever comes first. When the two
-disagree, ``FRAME_ERROR`` is set and the results of that sweep are marked
+A sweep is the processing of one share. It starts with the first beat accepted
+while the factors are valid. A register write carried out at the edge that
+accepts that beat counts as made during the sweep. It ends at the beat that
+carries ``in_last`` or the count's last point, whichever comes first. When the
+two disagree, ``FRAME_ERROR`` is set and the results of that sweep are marked
 invalid. If ``in_last`` comes early, the share ends there. If ``in_last`` is
 missing at the count, the following beats up to the one with ``in_last`` are
 accepted and leave as 0 + 0i, and the next share starts at the beat after
-``in_last``. The same rule realigns the stream after a core reset in mid-share.
+``in_last``. They are accepted only when a new share could be. The same rule
+realigns the stream after a core reset in mid-share.
 
 After the last beat of a sweep, ``in_ready`` stays low until the energy and
 virial of the sweep have been published, which happens at most 1,060 cycles
 after the sweep's first beat for a share of 2,048 points (2,084 cycles with
 ``LANES = 1``). The results are readable from the first edge at which
-``in_ready`` is high again. This is the only gap between back-to-back
-sweeps.
+``in_ready`` is high again. This is the only gap between back-to-back sweeps.
 
 Register port
 -------------
@@ -180,6 +184,7 @@ Register map
 
 Addresses are word addresses. FP32 registers hold IEEE binary32 values.
 Registers marked "kept" are not reset by either reset and power up undefined.
+Bits outside a register's fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +205,8 @@ Registers marked "kept" are not reset by either reset and power up undefined.
      - WO
      - 
      - Bit 0 ``BOX_CHANGE``: request a box change. Bit 1 ``CLEAR_ERRORS``:
-       clear the three sticky error bits. Reads 0.
+       clear the three sticky error bits. An error on the edge of
+       ``CLEAR_ERRORS`` stays set. Reads 0.
    * - 0x0002
      - ``STATUS``
      - RO
@@ -215,7 +221,8 @@ Registers marked "kept" are not reset by either reset and power up undefined.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Same bits, set by the events. Writing 1 clears a bit.
+     - Same bits, set by the events. Writing 1 clears a bit. An event on
+       the edge at which a write of 1 clears its bit leaves the bit set.
    * - 0x0010 to 0x0015
      - ``BOX_AX``, ``BOX_BX``, ``BOX_BY``, ``BOX_CX``, ``BOX_CY``,
        ``BOX_CZ``
@@ -264,7 +271,8 @@ Registers marked "kept" are not reset by either reset and power up undefined.
      - RW
      - kept
      - Moduli factor of grid index i (0 to 63) for axis a (0 x, 1 y, 2 z),
-       FP32. Axes 3 to 7 read 0 and ignore writes.
+       FP32. Axes 3 to 7 read 0 and leave the table unchanged, but are held
+       and set ``STALE`` like the other axes.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -300,8 +308,9 @@ Registers marked "kept" are not reset by either reset and power up undefined.
      - Sticky. A term reached 2^36 in magnitude, or was not finite.
    * - 8
      - ``RESULT_VALID``
-     - The last published sweep had valid factors and none of the three
-       errors.
+     - The last published sweep raised none of the three errors. Errors
+       from before its first beat, and a ``STALE`` set during it, do not
+       count.
 
 Factors and the box-change loop
 -------------------------------
@@ -330,6 +339,9 @@ share registers at its start and works only from the copies.
    * - Write to a box, Ewald or share register during a loop or a sweep
      - The register takes the value at once. ``STALE`` is set. The running
        loop or sweep goes on with its copies or factors.
+   * - Write to a box, Ewald or share register at any other time
+     - The register takes the value. ``STALE`` is set if the factors were
+       valid.
    * - Moduli access during a loop
      - Not acknowledged until the loop has ended. A write then sets
        ``STALE``.
@@ -344,7 +356,9 @@ share registers at its start and works only from the copies.
 ``STALE`` is cleared when a loop starts. With ``STALE`` set, a sweep in
 progress completes with the factors it started with, and no new share is
 accepted until a loop has run without a write during it. A loop over 2,048
-points finishes within 8,192 cycles of its start.
+points finishes within 8,192 cycles of its start. With ``LANES = 1`` a loop
+over n points takes 63 + 4 (n − 1) cycles, 8,251 for 2,048 points, which
+exceeds that bound.
 
 Results
 -------
@@ -368,9 +382,9 @@ Interrupt
 ---------
 
 ``reg_irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
-bit in ``IRQ_ENABLE``. Bit 2 is set when any of the three sticky errors is
-set. The level is formed on ``clk`` and reaches ``reg_irq`` through a
-two-flop synchronizer and a ``reg_clk`` register, so it follows an event by
+bit in ``IRQ_ENABLE``. Bit 2 is set by every error, also when its sticky bit
+is already set. The level is formed on ``clk`` and reaches ``reg_irq`` through
+a two-flop synchronizer and a ``reg_clk`` register, so it follows an event by
 up to three ``reg_clk`` cycles.
 
 Resets
@@ -400,13 +414,14 @@ Resets
      - The port waits until the core's acknowledge is seen low before it
        takes a request.
 
-A handshake cut by either reset returns to idle. An access that the core
-had answered before a core reset is not repeated. An access that it had not
-answered is carried out once after the reset ends. A write cut by a port
-reset is carried out at most once. Before the core carries out any access
-after a core reset, it waits until the port has withdrawn the request that
-was open at the reset, so a late acknowledge is never taken for the next
-access.
+A handshake cut by either reset returns to idle. The host lowers ``reg_req``
+while ``reg_rst_n`` is low. A request that is high after the release is a new
+access. An access that the core had answered before a core reset is not
+repeated. An access that it had not answered is carried out once after the
+reset ends. A write cut by a port reset is carried out at most once. Before
+the core carries out any access after a core reset, it waits until the port
+has withdrawn the request that was open at the reset, so a late acknowledge is
+never taken for the next access.
 
 Scan
 ----

@@ -161,7 +161,7 @@ idle.
 
 With one lane, point 0 of a beat enters the lane at edge 0 and point 1 at
 edge 1. The lane hands its scaled point to the output buffer from ahead of
-its output register, and the buffer holds point 0 for one edge, so the head
+its multiplier's output register, and the buffer holds point 0 for one edge, so the head
 register takes the whole beat at edge 7 as with two lanes, and the beat's
 events keep the two-lane timing. The input is held off for the edge after
 every accepted beat. Point 1's terms reach the sums an edge later, at edge
@@ -211,7 +211,10 @@ and reciprocal serve each lane once in every window. A point takes 38 cycles
 from entry to its bank write, and a loop over n points takes
 63 + 4 floor((n − 1)/2) + 2 ((n − 1) mod 2) cycles, 4,157 for 2,048 points,
 against the limit of 8,192. The moduli table is read at most once a cycle:
-twice when a row (ix, iy) starts and once a point for bz(iz).
+twice when a row (ix, iy) starts and once a point for bz(iz). Two rows start
+in one window only in the first window of a share that starts at iz0 = 32,
+and the second row's two reads then take the window's first two cycles,
+which the plane reads leave free.
 
 The factor is formed as ((((bx by) bz) q) r) exp(−t), with q = 1/(pi V) and
 r = 1/m^2, so that only the last product can underflow, and the
@@ -275,7 +278,10 @@ Each crossing is bounded by a maximum delay of one ``clk`` period.
 ``rst_n`` resets the core domain and ``reg_rst_n`` the port domain. Each is
 asserted asynchronously at its pin, passes ``reset_sync``, and acts
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Only
-control state is reset.
+control state is reset. The register file and the box-change loop, which
+hold the state that survives a core reset, take the core reset through one
+more flop. Every load there then sees the reset assert at the same ``clk``
+edge, so an access is either carried out and answered or neither.
 
 Scan is full scan of every flop but the synchronizer stages, in nine chains:
 chains 0 to 7 on ``clk``, balanced, and chain 8 on ``reg_clk``. ``scan_en``
