@@ -3,12 +3,16 @@ BUILD := build
 CONFIG := signoff/pme_engine.toml
 THREADS ?= 8
 
-.PHONY: test unit bench bench-mutants lint clean-signoff
+.PHONY: test unit unit-selftest bench bench-mutants lint clean-signoff
 
 test: model-check unit lint bench
 
 unit:
 	@failed=0; for suite in tests/unit/*/run.sh; do bash $$suite || failed=1; done; exit $$failed
+
+# each suite's copies of rtl/ with a known defect must fail it
+unit-selftest:
+	@failed=0; for suite in tests/unit/box/run.sh tests/unit/ctrl/run.sh; do bash $$suite broken || failed=1; done; exit $$failed
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN \

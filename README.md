@@ -70,9 +70,17 @@ rests on their timing or power is an estimate.
 
 The four-state reset check runs on the synthesized netlist, because Icarus
 cannot compile two constructs of `rtl/fp_exp.sv` (a part-select of a function
-result and an unpacked-array default). The RTL is frozen at commit b5c527d
+result and an unpacked-array default). The RTL was frozen at commit b5c527d
 (the outline is in the plan's floorplan section); from there on an RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. The last
+such changes mend the box-change loop's moduli reads when two rows start in
+one window, keep `in_ready` high at a share's first beat when a register
+write lands on its edge, give every register-file and loop load one copy
+of the core reset that asserts on a `clk` edge (8066efc), and bring the
+one-lane build's latency to 8 cycles (5d6224c). Each has a test that fails
+on the RTL before it. The two-lane netlist that the flow synthesizes from
+5d6224c is that of 8066efc line for line, apart from source-line
+attributes, so run signoff-t is the layout of both.
 
 The design is not signed off. What stays open, with its best figure and
 cause (the rows of `signoff/pending`):
@@ -153,6 +161,10 @@ beside one router: 1,892 s; bea123c,
 before the checks ran side by side: 2,207 s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
+
+`make unit-selftest` runs the box and control unit suites on copies of
+`rtl/` that each carry one known defect (the lists at the end of their
+`run.sh`), every one of which must fail; CI runs it after the mutants.
 
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make synth` (`LANES=1` for the sizing run), `make floorplan`, `make place`,
