@@ -163,7 +163,7 @@ and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
 
 `make unit-selftest` runs the box and control unit suites on copies of
-`rtl/` that each carry one known defect (the lists at the end of their
+`rtl/` that each carry one known defect (the lists in their
 `run.sh`), every one of which must fail; CI runs it after the mutants.
 
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
