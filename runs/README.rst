@@ -534,12 +534,12 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - route-r11
    * - signoff-s
      - edb10bc, clean clone
-     - one ``make signoff``: to the detailed route when this was written, as bal-1 up to global route
+     - one ``make signoff``, stopped in its detailed route when the machine was replaced (database not kept); as bal-1 up to global route
      - −53.7 (global route, after its repair)
      - 
      - +0.6
      - 0
-     - 39,891 after iteration 0
+     - 5,759 after iteration 1
      - 50,583
      - route-r11
 

@@ -225,10 +225,6 @@ placement equals signoff-r's, and its tree, tree repair and global route
 equal trial bal-1's (1,321 balance buffers, 1,068 below their gates; 944
 hold buffers; no overflow; setup −53.7 ps and hold +0.6 ps after the
 global route's repair). Its detailed route had 39,891 violations after
-iteration 0 when this was written, and the run goes on. During its
-detailed route the clone was advanced to 7a49594, which changes no stage
-script (the pending rows, the views script and documents), so that its
-sign-off reads the current pending rows. The make that runs it had read
-the Makefile of edb10bc, so ``make liberty-ports`` and the physical
-netlist view (``make views``) must be made by hand in its clone before
-``make integration-notes`` can read it.
+iteration 0 and 5,759 after iteration 1. The run then stopped with the
+machine it ran on, which was replaced, and its databases were lost, so it
+has no sign-off result.
