@@ -127,6 +127,16 @@ cause (the rows of `signoff/pending`):
   `!tensor_busy` term of `tensor_accept` stuck at 1
   (rtl/pme_box_loop.sv:146), and the reset of `out_valid`'s conversion
   stuck at 0 (rtl/pme_out_buffer.sv:131).
+- Gaps in the tests: the top-level cases load the same moduli table for
+  all three axes, so an exchange of axes is seen only by the box unit
+  bench; the reset-arrival bench (`tb_reset_skew`) gives the clock-gate
+  enables a late reset only, so the opposite order (answered but not
+  carried out) is shown by its defect copies alone, and the mask on the
+  moduli table's write enable has no test; the one-lane build is tested
+  only in the stream unit bench around a real lane, its longer wait for
+  the lane to empty before a loop has no test, and it has never been laid
+  out; the stream bench's sustained check allows 1,060 cycles where its
+  own count gives 1,059, and counts stalls only while a sweep is active.
 
 Run signoff-q (a77db51, runs/route-r10.rst) is the run before: its
 double-width clock wires on M6 and M7 failed M6.W.3 and M7.W.3, and the
