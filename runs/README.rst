@@ -542,6 +542,16 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 5,759 after iteration 1
      - 50,583
      - route-r11
+   * - signoff-t
+     - 8066efc, clean clone
+     - one ``make signoff`` of the four RTL repairs with the balance buffers below the gates; SIGNOFF OPEN, 26 passed, open slack; setup at sign-off from ``in_last`` and ``out_ready`` into clock-gate enables
+     - −62.7 (sign-off; −93.9 at global route after its repair)
+     - −0.80
+     - +5.0
+     - 0, after 10 extra iterations
+     - 0 (first route after iteration 6, the ECO's after iteration 4)
+     - 50,583
+     - route-r12
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
@@ -551,10 +561,10 @@ hold repair deal with. The layout picture ``place.png`` is the placed database o
 The picture ``route.png`` is the routed database after the ECO of run
 signoff-n (commit da49e43), drawn by ``flow/picture.tcl`` with
 ``PICTURE_ODB`` set to that run's ``eco.odb``. The README's picture
-``layout.png`` is the final database of run signoff-r, drawn by ``make
-layout-picture``, and ``congestion-r.png`` that run's global route, drawn
-by ``make congestion-picture`` (``congestion-q.png`` the same of run
-signoff-q). The picture ``route-n.png`` is the
+``layout.png`` is the final database of run signoff-t, drawn by ``make
+layout-picture``, and ``congestion-t.png`` that run's global route, drawn
+by ``make congestion-picture`` (``congestion-r.png`` and
+``congestion-q.png`` the same of runs signoff-r and signoff-q). The picture ``route-n.png`` is the
 first detailed route of run signoff-n (commit da49e43, before its ECO),
 drawn the same way from that run's ``detail_route.odb``; its 15 um M9
 straps cover most of the die. Rows eco-k, signoff-k and partial-k

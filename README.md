@@ -12,12 +12,12 @@ project's own OpenROAD stages.
 
 ![layout](runs/layout.png)
 
-The final database of run signoff-r (see below), drawn by `make
+The final database of run signoff-t (see below), drawn by `make
 layout-picture`: standard cells coloured by unit, the nine SRAM macros
 outlined (lane 0's banks on the north edge, lane 1's and the moduli table
 on the south edge), the first seven buffer levels of the `clk` tree in
 yellow, and the legend in the empty TSV keep-out, with the supply grid left
-out. runs/congestion-r.png shows the global-route congestion of the same
+out. runs/congestion-t.png shows the global-route congestion of the same
 run at the keep-out's west corners (`make congestion-picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -27,46 +27,44 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Every figure in the table is from run signoff-r, one `make signoff
-FLOW_CORES=8 THREADS=6 SIGNOFF_FLAGS=--record` in a clean clone of commit
-be9af2b, advanced to ae3094b before its detailed route (the commits in
-between change only the ECO's port register step, CI, a script outside
-the flow and documents), unless the row names another run. Its record is
-runs/route-r11.rst. Timing is `signoff`'s, at SS (909 ps), TT and FF with
+Every figure in the table is from run signoff-t, one `make signoff
+FLOW_CORES=10 THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
+8066efc, unless the row names another run. Its record is
+runs/route-r12.rst. Timing is `signoff`'s, at SS (909 ps), TT and FF with
 27 ps uncertainty, 5% OCV (10% on the SRAMs) and the parasitics extracted
 from the layout. The SRAM views are typical only, so every figure that
 rests on their timing or power is an estimate.
 
 | Target | Limit | Result |
 |---|---|---|
-| Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | FAIL: 24 checks pass; drc and clocks fail only because nothing fails under their pending rows any more (the rows are removed since); open: slack |
-| Setup at SS / TT / FF | WNS 0 | −40.6 ps at SS on 88 of 32,131 endpoints in func, lane 1's accumulator (`weight_significand_stage1` to `magnitude_stage2`) and four more stage pairs (open); +144.1 / +210.5 ps at TT / FF; the shift mode passes |
-| Hold at SS / TT / FF | WNS 0 | +6.6 / +6.7 / +3.6 ps, both modes |
-| Port skew, `clk` at SS / TT / FF | 45.45 ps | +30.0 / +26.4 / +24.1 ps, at the core reset register; `reg_clk` +4.4 ps |
-| Clock slew at TT | 60 ps at register clock pins | 49.4 ps; at SS no register clock pin over 60 ps, the slowest 55.5 ps (own report) |
-| `clk` insertion delay and skew at SS (own report) | skew about 60 ps, mean under 400 ps | 363.8 to 422.0 ps, mean 393.8, skew 58.1 ps; tree stage 407.8 to 464.7 ps, mean 432.7 |
-| Hold buffers | about 460 | 1,172: 868 at the tree, 249 at global route, 55 in the ECO (missed) |
-| Global route | no overflow | none, after 10 extra iterations; setup −76.7 ps and hold +4.9 ps after its repair |
-| Detailed route | no violation | first route clean after iteration 5 (82 min on 8 threads, peak 22.6 GB); the ECO's route clean after iteration 4, in a second attempt; `signoff` routing passes |
-| drc (the kit's deck, 108 of 540 windows) | no violation | passes with every clock wire at the minimum width; M9.W.5 passes with the bundled M9 straps |
+| Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | OPEN: 26 checks pass; open: slack |
+| Setup at SS / TT / FF | WNS 0 | −62.7 ps at SS on 74 of 32,059 endpoints in func, from `in_last` and `out_ready` into clock-gate enables of the input stage and the output buffer (open); +81.4 / +151.7 ps at TT / FF; the shift mode passes |
+| Hold at SS / TT / FF | WNS 0 | +14.6 / +10.8 / +5.0 ps, both modes |
+| Port skew, `clk` at SS / TT / FF | 45.45 ps | +27.3 / +19.6 / +14.9 ps, at `u_input.point_im[31]`; `reg_clk` +3.8 ps |
+| Clock slew at TT | 60 ps at register clock pins | 40.1 ps; at SS no register clock pin over 60 ps, the slowest 45.4 ps (own report) |
+| `clk` insertion delay and skew at SS (own report) | skew about 60 ps, mean under 400 ps | 363.1 to 451.0 ps, mean 394.8, skew 87.9 ps (skew missed); tree stage 419.2 to 480.2 ps, mean 441.6 |
+| Hold buffers | about 460 | 1,230: 977 at the tree, 175 at global route, 78 in the ECO (missed) |
+| Global route | no overflow | none, after 10 extra iterations; setup −93.9 ps and hold +5.0 ps after its repair |
+| Detailed route | no violation | first route clean after iteration 6 (75 min on 10 threads, peak 22.8 GB); the ECO's route clean after iteration 4 in one attempt; `signoff` routing passes |
+| drc (the kit's deck, 108 of 540 windows) | no violation | passes |
 | lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) | no short or open | passes |
 | Electrical (slew, capacitance) | the Liberty and SDC limits | passes |
-| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.05% (7.4 mV), VSS 1.93% (13.5 mV) at 117.15 mW (an estimate) |
-| `signoff` power at full load | — | 117.15 mW with the SRAMs' stated power (an estimate) |
-| Idle and half-rate power over full load | at most 15% and 60% | 10.90% and 61.04% of full-load standard-cell power at TT, gate-level activity on the final netlist with extracted parasitics; half-rate missed, check-power-ratio fails (signoff-q the same; commit edb10bc reads 7.24% and 59.15% at global route in trial bal-1); doc/power.rst |
-| Bank enable, full load / idle | at most 30% / none | 24.14% for the worst of 8 banks / none in the idle run |
-| Clock-gated flops | at least 92% | 97.35% |
-| SLVT cells | at most 35% | 10.25% |
-| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 chains, 15,401 flops, on the final netlist; the selftest's crossed chains fail |
+| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.00% (7.0 mV), VSS 1.95% (13.6 mV) at 113.9 mW (an estimate) |
+| `signoff` power at full load | — | 113.9 mW with the SRAMs' stated power (an estimate) |
+| Idle and half-rate power over full load | at most 15% and 60% | 10.90% and 61.04% of full-load standard-cell power at TT, gate-level activity on the final netlist with extracted parasitics; half-rate missed, check-power-ratio fails (signoff-q the same; commit edb10bc reads 7.24% and 59.15% at global route in trial bal-1); doc/power.rst (run signoff-r; signoff-t's own check still running) |
+| Bank enable, full load / idle | at most 30% / none | 24.14% for the worst of 8 banks / none in the idle run (run signoff-r; signoff-t's own check still running) |
+| Clock-gated flops | at least 92% | 97.34% |
+| SLVT cells | at most 35% | 8.93% |
+| Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 chains, 15,402 flops, on the final netlist; the selftest's crossed chains fail |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist |
 | Share of 2,048 points | 1,060 cycles | 1,060 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) |
-| Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat (the bench's check, passing in signoff-r) |
-| Line and branch coverage | 90% | 98.32% and 96.88% |
+| Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat (the bench's check, passing in signoff-t); 8 with `LANES = 1` in the stream unit bench |
+| Line and branch coverage | 90% | 98.33% and 96.88% |
 | Mutants caught, all / control | 85% / 70% | 27 of 30 (90%) / 17 of 20 (85%); the six survivors are listed below |
-| Cells | about 52,000 | 127,560 after synthesis (missed, see runs/synth-lanes.rst) |
+| Cells | about 52,000 | 127,411 after synthesis (missed, see runs/synth-lanes.rst) |
 | Die area | 49,600 to 50,600 um2 | 50,583 um2 (266.112 x 190.080 um) |
-| `make signoff` from a clean clone | about 5 hours | about 4 h 55 min on 8 threads from the stage times (its first detailed route was stopped by the end of a working session and run again), 25 minutes of it a stopped attempt of the ECO's route; signoff-q 5 h 15 min |
+| `make signoff` from a clean clone | about 5 hours | about 4 h 6 min on 10 threads from the start to the end of the sign-off run (signoff-t), the own checks after it |
 
 The four-state reset check runs on the synthesized netlist, because Icarus
 cannot compile two constructs of `rtl/fp_exp.sv` (a part-select of a function
@@ -85,48 +83,45 @@ attributes, so run signoff-t is the layout of both.
 The design is not signed off. What stays open, with its best figure and
 cause (the rows of `signoff/pending`):
 
-- setup: −40.6 ps at SS in the functional mode on 88 endpoints, in five
-  stage pairs: lane 1's accumulator (`weight_significand_stage1` to
-  `magnitude_stage2`, 14 endpoints), `u_lane[1].u_lane.u_magnitude`
-  (−36.5 ps), `u_box_loop.own[1].u_add` (−33.2 ps),
-  `u_lane[0].u_lane.u_scale_im` (−26.6 ps) and `u_lane[1].u_lane.u_energy`
-  (−18.0 ps). TT, FF and the shift mode pass, and hold passes everywhere.
-  On the worst path the extracted clock arrivals without derates are only
-  16.3 ps apart, but the 5% derate on the clock paths, which part at the
-  trunk's second buffer (branches 15 and 17), adds 42.8 ps after
-  reconvergence credit.
-  The ECO repairs on the first route's SPEF but reads the nets that it
-  changes without wires, so it printed −2.7 ps where sign-off read
-  −40.6 ps; a session that estimates those nets from their incremental
-  global route read −45.3 ps after the same repair on signoff-q (probe in
-  runs/route-r11.rst, not committed). The paths into the failing gates
-  hold by only 17 to 35 ps, which leaves no room to clock those gates
-  later (probe in the same record). Commit edb10bc reads −53.7 ps after
-  global route against −76.7 ps; run signoff-s, a clean `make signoff` of
-  it, was in its detailed route when this was written.
-- The ECO's route stops on a pin without an access point (DRT-1231),
-  `u_box_loop.add_b[32]$_DFF_P_/SE` in both signoff-q and signoff-r, a
-  flop that the ECO did not touch and whose own net keeps its wire; the
-  stage then frees the wires round that pin and routes again (25 minutes
-  lost in each run). The cause is not found.
+- setup: −62.7 ps at SS in the functional mode on 74 endpoints (0.80 ns
+  in all). The worst paths run from `in_last` into the enables of the
+  input stage's walk gate (−62.7, −54.0 and −51.5 ps at its three copies)
+  and from `out_ready` into an output buffer entry's gate (−34.0 and
+  −33.1 ps). On the worst, `in_last` passes three hold buffers (118 ps)
+  that a hold repair put on the port's net ahead of its fanout, and the
+  gate's clock arrives early because the copy sits high in the tree. TT,
+  FF and the shift mode pass, and hold passes everywhere. Sign-off's
+  report names only these five paths. In signoff-r (−40.6 ps on 88) the
+  worst paths lay inside the accumulator and lane pipelines, where the 5%
+  derate on clock paths that part at the trunk's second buffer cost more
+  than the miss (runs/route-r11.rst); the same accumulator path read
+  −93.9 ps after global route in signoff-t. The ECO repairs on the first
+  route's SPEF but reads the nets that it changes without wires, so it
+  printed −10.0 ps.
+- The ECO's route stopped once on a pin without an access point
+  (DRT-1231) at `u_box_loop.add_b[32]$_DFF_P_/SE` in both signoff-q and
+  signoff-r and then routed again (25 minutes lost in each run); in
+  signoff-t it routed in one attempt. The cause is not found.
 - Half-rate power: 61.04% of full load against 60% (check-power-ratio
   fails). In signoff-q's idle run the clock tree kept 7.22 mW, 4.10 mW of
   it in the 1,373 balance buffers ahead of the clock gates, which run in
   every cycle. Commit edb10bc puts 1,068 of them below their gates, and
   trial bal-1 read 59.15% (idle 7.24%) at global route with placement
   estimates; not yet judged on a routed run (signoff-s).
-- Hold buffers: 1,172 against an aim of about 460.
-- Cells: 127,560 against the specification's estimate of about 52,000,
+- Hold buffers: 1,230 against an aim of about 460.
+- `clk` skew at SS in the own report: 87.9 ps against an aim of about
+  60 ps (signoff-r: 58.1 ps).
+- Cells: 127,411 against the specification's estimate of about 52,000,
   and the locked cells limit of 104,000 is twice that estimate.
-- Mutants that the bench does not catch in signoff-r (each still wants a
-  better test): `u_input.walk_enable` with the overrun term stuck at 1
-  (rtl/pme_input.sv:103); bit 23 of an exponent sum in `u_box_loop.u_exp`
-  stuck at 0 (rtl/fp_exp.sv:103); the register read clock gate's enable
-  stuck at 1 (rtl/clock_gate.sv:8); in control logic, a reset constant of
-  `u_box_loop.recip_valid` inverted (rtl/pme_box_loop.sv:1376), the
-  `!tensor_busy` term of `tensor_accept` stuck at 1
-  (rtl/pme_box_loop.sv:146), and the reset of `out_valid`'s conversion
-  stuck at 0 (rtl/pme_out_buffer.sv:131).
+- Mutants that the bench does not catch in signoff-t (each still wants a
+  better test; lines of 8066efc): `u_input.walk_enable` with the overrun
+  term stuck at 1 (rtl/pme_input.sv:105); bit 23 of an exponent sum in
+  `u_box_loop.u_exp` stuck at 0 (rtl/fp_exp.sv:103); the register read
+  clock gate's enable stuck at 1 (rtl/clock_gate.sv:8); in control logic,
+  a reset constant of `u_box_loop.recip_valid` inverted
+  (rtl/pme_box_loop.sv:1390), the `!tensor_busy` term of `tensor_accept`
+  stuck at 1 (rtl/pme_box_loop.sv:146), and the reset of `out_valid`'s
+  conversion stuck at 0 (rtl/pme_out_buffer.sv:131).
 - Gaps in the tests: the top-level cases load the same moduli table for
   all three axes, so an exchange of axes is seen only by the box unit
   bench; the reset-arrival bench (`tb_reset_skew`) gives the clock-gate
@@ -138,7 +133,12 @@ cause (the rows of `signoff/pending`):
   out; the stream bench's sustained check allows 1,060 cycles where its
   own count gives 1,059, and counts stalls only while a sweep is active.
 
-Run signoff-q (a77db51, runs/route-r10.rst) is the run before: its
+Run signoff-r (ae3094b, runs/route-r11.rst) is the run before, on the RTL
+before the four repairs and with the balance buffers ahead of the clock
+gates: setup −40.6 ps on 88 endpoints inside the pipelines, half-rate
+power 61.04%. Run signoff-s, the first of the balance buffers below the
+gates, stopped in its detailed route with the machine it ran on. Run
+signoff-q (a77db51, runs/route-r10.rst) is the one before that: its
 double-width clock wires on M6 and M7 failed M6.W.3 and M7.W.3, and the
 ECO's port register step made 64 port registers of `u_out_buffer` up to
 95.8 ps late, with hold misses into `out_data`. Run signoff-o (fc2ea0c,
@@ -163,12 +163,12 @@ of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
 `signoff run --early` on the placed database and the floorplan check,
-these last checks side by side. On commit 7f33e61 a clean clone's CI took
-2,021 s (34 min) with an empty HOME, beside a full run's router on 6
-threads: the bench 225 s and the mutants 490 s, both beside the flow,
-which took the whole time (ec2ddb7, beside two routers: 2,022 s; 9ac4d26,
-beside one router: 1,892 s; bea123c,
-before the checks ran side by side: 2,207 s). Global placement is about 95% of the placement stage,
+these last checks side by side. On commit b475c5f a clean clone's CI took
+2,072 s (35 min) with an empty HOME, at low priority beside a full run's
+router on 10 threads: the bench 179 s, the mutants 525 s and the unit
+selftest 162 s, all beside the flow, which took the whole time (4e05995,
+before the unit selftest, beside a global route: 1,753 s; 7f33e61: 2,021
+s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
 
@@ -188,11 +188,12 @@ repair), `make route` (global and detailed), `make finish` (ECO, fill),
 and with the physical cells, SPEF, SDC),
 `make scan-sim` and `make scan-sim-selftest`, and `make signoff`, which
 rebuilds everything to GDS, runs `signoff run` in both modes and the own
-checks, and writes `build/signoff/summary.txt`. In run signoff-r it took
-about 4 h 55 min on 8 threads (runs/route-r11.rst): placement 24 minutes,
-the tree and its repair 18, global routing 25, the detailed route 82, the
-ECO 6 and its route 79 (two attempts), finishing to the views 10 and the
-sign-off run about 47. `ROUTE_END_ITER` (default 20) and
+checks, and writes `build/signoff/summary.txt`. In run signoff-t it took
+about 4 h 6 min to the end of its sign-off run on 10 threads
+(runs/route-r12.rst): placement 24 minutes,
+the tree and its repair 16, global routing 20, the detailed route 75, the
+ECO 7 and its route 44, finishing to the views 10 and the sign-off run
+44 beside the own checks. `ROUTE_END_ITER` (default 20) and
 `ECO_ROUTE_END_ITER` (default 8) set the last iteration of each detailed
 route. `make power-report` writes doc/power.rst from a run's outputs, and
 `make liberty-ports` compares the Liberty views' port timing with the
