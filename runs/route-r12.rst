@@ -116,4 +116,19 @@ failing endpoints are known by count and total alone. The accumulator
 path that was worst in signoff-r read −93.9 ps after global route in this
 run and is not among the worst five at sign-off.
 
-Own checks: see the table at the end of this record.
+Own checks: check-floorplan, scan-sim (9 chains, 15,402 flops) and its
+selftest, check-port-skew, check-gating (97.34%), check-slvt (8.93%),
+check-reset-x (0 of 2,248 edges), check-bank-duty (24.14%, none idle),
+check-selftest and liberty-ports pass. check-power-ratio passes for the
+first time on a routed run: idle 6.93% and half-rate 58.86% of full-load
+standard-cell power (signoff-r: 10.90% and 61.04%), as trial bal-1 had read
+at global route (7.24% and 59.15%). The clock tree takes 18.4 mW of the
+sustained run's 72.2 mW and 4.05 mW in the idle run (signoff-r: 21.5 and
+7.22 mW), since the balance buffers below the gates stop with them.
+
+The own clock report (check-port-skew) at SS reads ``clk`` at 15,313
+registers from 363.1 to 451.0 ps, mean 394.8 ps, skew 87.9 ps (signoff-r:
+363.8 to 422.0 ps, skew 58.1 ps), and no register clock pin over 60 ps of
+slew (slowest 45.4 ps). The later registers have not been traced to their
+gates; the balance buffers that now hang below the gates are the first
+place to look.

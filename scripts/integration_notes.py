@@ -80,7 +80,7 @@ def signoff_report(path):
         figure = report["figures"]
     except (KeyError, TypeError) as error:
         raise ReportError(f"{path} has no {error}")
-    if verdict not in ("PASS", "FAIL"):
+    if verdict not in ("PASS", "FAIL", "OPEN"):
         raise ReportError(f"{path}: verdict '{verdict}'")
     statuses = {name: check.get("status") for name, check in checks.items()}
     unknown = [name for name, status in statuses.items() if status not in ("pass", "fail", "open", "n/a")]
@@ -811,7 +811,8 @@ def document(values):
             kinds.append(f"the {len(failed)} that {'fails' if len(failed) == 1 else 'fail'} ({listed(failed)})")
         if opened:
             kinds.append(f"the {len(opened)} that {'is' if len(opened) == 1 else 'are'} open ({listed(opened)})")
-        text = (f"Run {run} is not signed off. Sign-off's result is FAIL, with {len(passed)} checks passing. The "
+        text = (f"Run {run} is not signed off. Sign-off's result is {report['verdict']}, with {len(passed)} checks "
+                f"passing. The "
                 f"table below lists {listed(kinds)}.")
         if setup_worst < 0 or hold_worst < 0:
             text += " The block misses its own timing, so the views describe a block that does not yet meet it."

@@ -51,8 +51,8 @@ rests on their timing or power is an estimate.
 | Electrical (slew, capacitance) | the Liberty and SDC limits | passes |
 | Static IR drop at back-to-back sweeps | 2.4% | VDD 1.00% (7.0 mV), VSS 1.95% (13.6 mV) at 113.9 mW (an estimate) |
 | `signoff` power at full load | — | 113.9 mW with the SRAMs' stated power (an estimate) |
-| Idle and half-rate power over full load | at most 15% and 60% | 10.90% and 61.04% of full-load standard-cell power at TT, gate-level activity on the final netlist with extracted parasitics; half-rate missed, check-power-ratio fails (signoff-q the same; commit edb10bc reads 7.24% and 59.15% at global route in trial bal-1); doc/power.rst (run signoff-r; signoff-t's own check still running) |
-| Bank enable, full load / idle | at most 30% / none | 24.14% for the worst of 8 banks / none in the idle run (run signoff-r; signoff-t's own check still running) |
+| Idle and half-rate power over full load | at most 15% and 60% | 6.93% and 58.86% of full-load standard-cell power at TT, gate-level activity on the final netlist with extracted parasitics (signoff-r: 10.90% and 61.04%); doc/power.rst |
+| Bank enable, full load / idle | at most 30% / none | 24.14% for the worst of 8 banks / none in the idle run |
 | Clock-gated flops | at least 92% | 97.34% |
 | SLVT cells | at most 35% | 8.93% |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 chains, 15,402 flops, on the final netlist; the selftest's crossed chains fail |
@@ -102,12 +102,6 @@ cause (the rows of `signoff/pending`):
   (DRT-1231) at `u_box_loop.add_b[32]$_DFF_P_/SE` in both signoff-q and
   signoff-r and then routed again (25 minutes lost in each run); in
   signoff-t it routed in one attempt. The cause is not found.
-- Half-rate power: 61.04% of full load against 60% (check-power-ratio
-  fails). In signoff-q's idle run the clock tree kept 7.22 mW, 4.10 mW of
-  it in the 1,373 balance buffers ahead of the clock gates, which run in
-  every cycle. Commit edb10bc puts 1,068 of them below their gates, and
-  trial bal-1 read 59.15% (idle 7.24%) at global route with placement
-  estimates; not yet judged on a routed run (signoff-s).
 - Hold buffers: 1,230 against an aim of about 460.
 - `clk` skew at SS in the own report: 87.9 ps against an aim of about
   60 ps (signoff-r: 58.1 ps).
