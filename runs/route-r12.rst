@@ -12,9 +12,9 @@ latency, landed after the run started (5d6224c). It changes only the
 one-lane elaboration: ``make synth`` of 5d6224c gives the two-lane netlist
 of 8066efc line for line, apart from the source-line attributes of
 ``pme_sequencer`` and ``pme_out_buffer``, so the run is the layout of both
-commits. The stage scripts are those of edb10bc (balance buffers below the
-gates), which no full run had reached sign-off with before, because run
-signoff-s stopped with its machine.
+commits. Its scripts from placement to the ECO's route are those of
+edb10bc (balance buffers below the gates), with which no full run had
+reached sign-off before, because run signoff-s stopped with its machine.
 
 Stages
 ------
@@ -55,7 +55,8 @@ The router's violations after each iteration, first route and the ECO's::
 
 Hold buffers over the run: 977 at the tree, 175 at global route and 78 in
 the ECO, 1,230 in all (signoff-r: 1,172). The run took about 4 h 6 min from
-synthesis to the end of the sign-off run. The ECO's route did not stop
+synthesis to the end of the sign-off run, and 4 h 44 min to the last own
+check, which ran one after another beside it. The ECO's route did not stop
 on a pin without an access point this time (signoff-q and signoff-r both
 stopped once at ``u_box_loop.add_b[32]$_DFF_P_/SE``); the cause of those
 stops is still not found.

@@ -64,7 +64,7 @@ rests on their timing or power is an estimate.
 | Mutants caught, all / control | 85% / 70% | 27 of 30 (90%) / 17 of 20 (85%); the six survivors are listed below |
 | Cells | about 52,000 | 127,411 after synthesis (missed, see runs/synth-lanes.rst) |
 | Die area | 49,600 to 50,600 um2 | 50,583 um2 (266.112 x 190.080 um) |
-| `make signoff` from a clean clone | about 5 hours | about 4 h 6 min on 10 threads from the start to the end of the sign-off run (signoff-t), the own checks after it |
+| `make signoff` from a clean clone | about 5 hours | about 4 h 6 min on 10 threads to the end of the sign-off run, 4 h 44 min to the last own check (signoff-t) |
 
 The four-state reset check runs on the synthesized netlist, because Icarus
 cannot compile two constructs of `rtl/fp_exp.sv` (a part-select of a function
