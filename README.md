@@ -157,12 +157,11 @@ of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
 `signoff run --early` on the placed database and the floorplan check,
-these last checks side by side. On commit b475c5f a clean clone's CI took
-2,072 s (35 min) with an empty HOME, at low priority beside a full run's
-router on 10 threads: the bench 179 s, the mutants 525 s and the unit
-selftest 162 s, all beside the flow, which took the whole time (4e05995,
-before the unit selftest, beside a global route: 1,753 s; 7f33e61: 2,021
-s). Global placement is about 95% of the placement stage,
+these last checks side by side. On commit 9aa2798 a clean clone's CI took
+2,060 s (34 min) with an empty HOME, alone on the machine: the bench
+232 s, the mutants 469 s and the unit selftest 229 s, all beside the
+flow, which took the whole time (b475c5f, at low priority beside a full
+run's router: 2,072 s; 4e05995, before the unit selftest: 1,753 s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
 
