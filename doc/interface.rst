@@ -136,14 +136,13 @@ Every accepted beat leaves exactly once, in order, with its ``in_last`` on
 ``out_last``. A beat accepted at edge ``a`` is offered on ``out_data`` from
 edge ``a+7`` and leaves at edge ``a+8`` when ``out_ready`` is high from edge
 ``a−10`` to edge ``a+8``. After ``out_ready`` has been low, beats wait in the
-output buffer and the input is held off until the buffer has drained, so the
+output buffer. ``in_ready`` is low while all 10 credits are in use, and a
+beat's credit can be used again from the second edge after it leaves, so the
 8-cycle latency returns within 10 cycles of ``out_ready`` rising. The engine
 holds exactly 10 credits, one for each beat between acceptance and departure.
 With ``out_ready`` held high it accepts a beat every cycle, or every other
 cycle when the engine is built with ``LANES = 1``. Every other stream rule,
-the 8-cycle latency included, holds for both lane counts, except that one lane
-at its half rate never uses all the credits, so its input is not held off
-while the buffer drains.
+the 8-cycle latency included, holds for both lane counts.
 
 A sweep is the processing of one share. It starts with the first beat accepted
 while the factors are valid. A register write carried out at the edge that
