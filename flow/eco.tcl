@@ -3,15 +3,32 @@ source [file dirname [info script]]/settings.tcl
 # timing eco on the routed database with extracted parasitics
 read_db $::env(FLOW_BUILD)/detail_route.odb
 set ::clock_tree_built 1
+# The port budgets count from the register nearest each clock's mean
+# arrival, which at_mean_arrival picks while the constraints are read. The
+# extracted parasitics are therefore read first, so that the pick is made
+# on the routed arrivals, as in sign-off. Read the other way round, on
+# run signoff-t's final database, the pick on unloaded wires timed in_last's
+# worst path at SS 15.8 ps better than sign-off.
+rename read_sdc eco_read_sdc
+proc read_sdc {args} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(FLOW_BUILD)/detail_route.spef
+  }
+  eco_read_sdc {*}$args
+}
 source [file dirname [info script]]/corners.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_BUILD)/detail_route.spef
-}
+# Nets that the repair changes lose their extracted parasitics and are
+# estimated from their placement, while every other net keeps its SPEF.
+# With no source set, the repair read such nets without wires: in run
+# signoff-t it put three hold buffers on in_last ahead of its fanout and
+# read the walk gate's enable at +42.3 ps less their cost, and sign-off
+# read -62.7 ps.
+est::set_parasitics_src placement
 
 # the scan enable stays free, as in the tree stage
 unset_case_analysis [get_ports scan_en]
@@ -103,6 +120,70 @@ if {abs($worst_before) > $port_clock_trigger} {
   puts [format "eco: no clock buffer of port registers moved, since the worst port register, %+.1f ps,\
     is within the trigger of %.1f ps" $worst_before $port_clock_trigger]
 }
+
+# Clock gates whose enable misses its setup by less than the margin take
+# balance buffers from their gated clock ahead of them. The tree stage put
+# a gate's buffers below it, on its gated clock, where they stop with the
+# gate, unless the enable's slack on placement estimates asked for them
+# ahead (flow/cts.tcl). Ahead, each buffer delays the gate's clock, and so
+# the enable's setup check, by its own delay, while the gate's registers
+# keep their arrival. In run signoff-t the output buffer's entry gates,
+# with two to four buffers below them, missed by up to 34.0 ps from
+# out_ready.
+set gate_enable_margin 20.0
+proc first_below {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match clkbalance_* [[[lindex $loads 0] getInst] getName]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  return ""
+}
+proc move_ahead {gate buffer} {
+  set gated [[$gate findITerm GCLK] getNet]
+  set out [[$buffer findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $gated
+    }
+  }
+  set clock_in [$gate findITerm CLK]
+  set tree [$clock_in getNet]
+  $clock_in disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tree
+  $clock_in connect $out
+}
+set gate_slacks {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {$slack < $gate_enable_margin} {
+      dict set gate_slacks [$inst getName] $slack
+    }
+  }
+}
+set moved_ahead 0
+dict for {name slack} $gate_slacks {
+  set gate [$block findInst $name]
+  set count [expr {int(ceil(($gate_enable_margin - $slack) / $balance_buffer_delay))}]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [first_below $gate]
+    if {$buffer eq ""} {
+      break
+    }
+    move_ahead $gate $buffer
+    incr moved_ahead
+  }
+}
+puts [format "eco: %d clock gates with enable slack under %.1f ps, %d balance buffers moved ahead of them" \
+  [dict size $gate_slacks] $gate_enable_margin $moved_ahead]
+
 repair_clock_slew $clock_slew_limit $clock_slew_reach $clock_repeater_buffer clkslew
 # long wires that the global route bent round the keep-out break the slew
 # and capacitance limits first (route-r2: 305 ps at a flop's output, 226 ps
