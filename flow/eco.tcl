@@ -22,13 +22,6 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
-# Nets that the repair changes lose their extracted parasitics and are
-# estimated from their placement, while every other net keeps its SPEF.
-# With no source set, the repair read such nets without wires: in run
-# signoff-t it put three hold buffers on in_last ahead of its fanout and
-# read the walk gate's enable at +42.3 ps less their cost, and sign-off
-# read -62.7 ps.
-est::set_parasitics_src placement
 
 # the scan enable stays free, as in the tree stage
 unset_case_analysis [get_ports scan_en]
@@ -62,6 +55,13 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# a cell's master without its Vt: the kit's three Vt flavors of a cell
+# differ only in their Vt layers, so a cell whose Vt alone changes keeps its
+# place and its wires
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
+}
+
 set before_nets [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -70,7 +70,7 @@ foreach net [$block getNets] {
 }
 set before_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_insts [$inst getName] [list [footprint $inst] [$inst getLocation]]
 }
 
 route_adjustments
@@ -197,19 +197,35 @@ repair_design
 # again, a trial on the same database reached -34.5 ps (setup) with hold at
 # -27.9 ps on a few scan paths that setup left no room to delay; hold gets
 # one more pass after the last setup repair.
+#
+# The first setup repair runs with no parasitics source, so that the nets of
+# a cell that it resizes keep their extracted parasitics; it cannot buffer
+# then. The hold repair and what follows run with the placement as the
+# source: a net that they change loses its extracted parasitics and is
+# estimated from its placement, while every other net keeps them. Before,
+# with no source throughout, the hold repair read its new buffers' nets
+# without wires: in run signoff-t it put three buffers on in_last ahead of
+# its fanout, whose enable path to the walk gate it read at +42.3 ps before
+# them, and sign-off read -62.7 ps. With the placement as the source
+# throughout, in run signoff-u, the setup repair's buffers and resized
+# cells were read on estimates, and paths from two registers of wide fanout read
+# -56.8 ps at SS after the route against +0.1 ps in the ECO. The last setup
+# repair only resizes cells and swaps pins.
 repair_timing -setup -repair_tns 0 -max_passes 400
+est::set_parasitics_src placement
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_buffer_percent 5
-repair_timing -setup -repair_tns 0 -max_passes 100
+repair_timing -setup -repair_tns 0 -max_passes 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_buffer_percent 5
 
-# only new and resized cells move in legalization
+# only new and resized cells move in legalization; a cell whose Vt alone
+# changed stays
 # They keep a site free on each side, so that the pins of the routed cells
 # beside them keep their access points in the incremental route.
 set locked {}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName] \
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [footprint $inst] \
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -230,7 +246,7 @@ set touched {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [list [footprint $inst] [$inst getLocation]]} {
     lappend changed $inst
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
