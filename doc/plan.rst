@@ -594,11 +594,17 @@ with 20 ps of setup margin, so that no path near its setup limit carries
 hold buffers. The design is then routed once. An ECO stage repairs what
 the extracted parasitics of that route still show, with the same margin,
 and routes only the nets that it changed, while every other wire stays.
-Its new and resized cells keep a free site on each side, so that the
-routed pins beside them keep their access. Where an incremental route
-still stops on a pin without an access point (runs record route-r4), the
-nets of that pin's cell lose their wires and the route is run again, at
-most three times.
+Its first setup repair works on the extracted parasitics alone and inserts
+no buffer. Its hold repair and a last setup repair, which inserts no
+buffer either, estimate the nets that they change from their placement,
+while every other net keeps its extracted parasitics. The parasitics are
+read before the constraints, so that the register from whose clock arrival
+the port budgets count is picked on routed arrivals, as in sign-off. Its
+new and resized cells, except those whose Vt alone changed, keep a free
+site on each side, so that the routed pins beside them keep their access.
+Where an incremental route still stops on a pin without an access point
+(runs record route-r4), the nets of that pin's cell lose their wires and
+the route is run again, at most three times.
 
 Both repairs also fix hold from ``scan_in`` under the shift mode's budget,
 which no other stage sees. Before its timing repair the ECO mends two clock
@@ -610,8 +616,12 @@ arrival that brings them to the mean: with the first route's parasitics
 the output buffer's registers were 103.8 ps late, behind a wire of about
 110 um along the keep-out's south edge. Register clock pins whose slew is
 over 60 ps at the slowest corner loaded get a buffer at the centre of each
-20 um square of them (runs record route-r7). Plain filler cells of each
-cell's Vt fill the rows after routing.
+20 um square of them (runs record route-r7). A clock gate whose enable
+misses its setup by less than 20 ps takes balance buffers from below it
+ahead of it, one for each 33 ps short, as far as it has them: ahead, each
+delays the gate's clock, and so its enable's check, while its registers
+keep their arrival. Plain filler cells of each cell's Vt fill the rows
+after routing.
 
 Targets
 -------

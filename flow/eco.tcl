@@ -57,7 +57,9 @@ proc net_signature {net} {
 
 # a cell's master without its Vt: the kit's three Vt flavors of a cell
 # differ only in their Vt layers, so a cell whose Vt alone changes keeps its
-# place and its wires
+# place; its nets lose their wires all the same when the repair swaps its
+# master (run signoff-v: 2,424 nets without a wire after this stage
+# destroyed 475), and the ECO's route routes them again
 proc footprint {inst} {
   return [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
 }
@@ -210,7 +212,7 @@ repair_design
 # throughout, in run signoff-u, the setup repair's buffers and resized
 # cells were read on estimates, and paths from two registers of wide fanout read
 # -56.8 ps at SS after the route against +0.1 ps in the ECO. The last setup
-# repair only resizes cells and swaps pins.
+# repair inserts no buffer.
 repair_timing -setup -repair_tns 0 -max_passes 400
 est::set_parasitics_src placement
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_buffer_percent 5
