@@ -552,6 +552,26 @@ cts-a to cts-d are in the record cts-r1, with their own table.
      - 0 (first route after iteration 6, the ECO's after iteration 4)
      - 50,583
      - route-r12
+   * - signoff-u
+     - 8066efc with ``flow/eco.tcl`` of 3775a51
+     - ``make signoff`` restarted at the ECO from signoff-t's build: SPEF read before the constraints, balance buffers moved ahead of gates whose enables miss, placement estimates for the whole repair; SIGNOFF FAIL, 25 passed, failed electrical, open slack
+     - −56.8 (sign-off; +0.1 at the ECO's end)
+     - −2.25
+     - −20.1
+     - 
+     - 0 (the ECO's route after iteration 4)
+     - 50,583
+     - route-r13
+   * - signoff-v
+     - 8066efc with ``flow/eco.tcl`` of 6cc385b
+     - as signoff-u, but the first setup repair on the SPEF alone and only the hold repair and the last setup repair on placement estimates; SIGNOFF FAIL, 25 passed, failed electrical (slew at clock-gate ``SE`` pins), open slack
+     - −25.1 (sign-off; +0.1 at the ECO's end)
+     - −0.27
+     - −2.1
+     - 
+     - 0 (the ECO's route after iteration 6)
+     - 50,583
+     - route-r13
 
 Hold before the clock tree is read with ideal clocks. Its worst path is a
 ``reg_clk`` port input straight into a port register, which the tree and
@@ -561,8 +581,9 @@ hold repair deal with. The layout picture ``place.png`` is the placed database o
 The picture ``route.png`` is the routed database after the ECO of run
 signoff-n (commit da49e43), drawn by ``flow/picture.tcl`` with
 ``PICTURE_ODB`` set to that run's ``eco.odb``. The README's picture
-``layout.png`` is the final database of run signoff-t, drawn by ``make
-layout-picture``, and ``congestion-t.png`` that run's global route, drawn
+``layout.png`` is the final database of run signoff-v, drawn by ``make
+layout-picture``, and ``congestion-t.png`` the global route of run
+signoff-t, which signoff-v shares, drawn
 by ``make congestion-picture`` (``congestion-r.png`` and
 ``congestion-q.png`` the same of runs signoff-r and signoff-q). The picture ``route-n.png`` is the
 first detailed route of run signoff-n (commit da49e43, before its ECO),

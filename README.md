@@ -12,13 +12,14 @@ project's own OpenROAD stages.
 
 ![layout](runs/layout.png)
 
-The final database of run signoff-t (see below), drawn by `make
+The final database of run signoff-v (see below), drawn by `make
 layout-picture`: standard cells coloured by unit, the nine SRAM macros
 outlined (lane 0's banks on the north edge, lane 1's and the moduli table
 on the south edge), the first seven buffer levels of the `clk` tree in
 yellow, and the legend in the empty TSV keep-out, with the supply grid left
-out. runs/congestion-t.png shows the global-route congestion of the same
-run at the keep-out's west corners (`make congestion-picture`).
+out. runs/congestion-t.png shows the global-route congestion of run
+signoff-t, whose global route signoff-v shares, at the keep-out's west
+corners (`make congestion-picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -27,9 +28,15 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Every figure in the table is from run signoff-t, one `make signoff
-FLOW_CORES=10 THREADS=8 SIGNOFF_FLAGS=--record` in a clean clone of commit
-8066efc, unless the row names another run. Its record is
+Every figure in the table is from run signoff-v, unless the row names
+another run: `make signoff FLOW_CORES=8 THREADS=8 SIGNOFF_FLAGS=--record`
+in a clone of commit 8066efc with `flow/eco.tcl` of 6cc385b (the ECO of
+HEAD; later commits change its comments only), committed there as 059ee59,
+which is not on this branch and which doc/power.rst and
+doc/integration.rst name; the run restarted at the ECO from
+the build folder of run signoff-t, so that every stage up to the first
+detailed route and its extraction is signoff-t's (a clean clone of
+8066efc, `FLOW_CORES=10`). Their records are runs/route-r13.rst and
 runs/route-r12.rst. Timing is `signoff`'s, at SS (909 ps), TT and FF with
 27 ps uncertainty, 5% OCV (10% on the SRAMs) and the parasitics extracted
 from the layout. The SRAM views are typical only, so every figure that
@@ -37,29 +44,29 @@ rests on their timing or power is an estimate.
 
 | Target | Limit | Result |
 |---|---|---|
-| Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | OPEN: 26 checks pass; open: slack |
-| Setup at SS / TT / FF | WNS 0 | −62.7 ps at SS on 74 of 32,059 endpoints in func, from `in_last` and `out_ready` into clock-gate enables of the input stage and the output buffer (open); +81.4 / +151.7 ps at TT / FF; the shift mode passes |
-| Hold at SS / TT / FF | WNS 0 | +14.6 / +10.8 / +5.0 ps, both modes |
-| Port skew, `clk` at SS / TT / FF | 45.45 ps | +27.3 / +19.6 / +14.9 ps, at `u_input.point_im[31]`; `reg_clk` +3.8 ps |
+| Full `signoff run`, both modes, SS / TT / FF | SIGNOFF PASS | FAIL: 25 checks pass; failed: electrical; open: slack (signoff-t: OPEN, 26 pass, open slack) |
+| Setup at SS / TT / FF | WNS 0 | −25.1 ps at SS on 47 of 32,059 endpoints in func (0.27 ns in all), from `u_box_loop.add_b_select[1]` and `loop_mul_valid[5]` into lane pipelines (open; signoff-t −62.7 ps on 74); +115.3 / +171.1 ps at TT / FF; the shift mode passes |
+| Hold at SS / TT / FF | WNS 0 | +5.0 / +1.1 / −2.1 ps, both modes; 10 endpoints miss at FF by 9.5 ps in all (open; signoff-t +14.6 / +10.8 / +5.0) |
+| Port skew, `clk` at SS / TT / FF | 45.45 ps | +27.4 / +19.7 / +16.0 ps, at `u_input.point_im[31]` and `u_input.beat_kz[0]`; `reg_clk` +3.8 ps |
 | Clock slew at TT | 60 ps at register clock pins | 40.1 ps; at SS no register clock pin over 60 ps, the slowest 45.4 ps (own report) |
-| `clk` insertion delay and skew at SS (own report) | skew about 60 ps, mean under 400 ps | 363.1 to 451.0 ps, mean 394.8, skew 87.9 ps (skew missed); tree stage 419.2 to 480.2 ps, mean 441.6 |
-| Hold buffers | about 460 | 1,230: 977 at the tree, 175 at global route, 78 in the ECO (missed) |
-| Global route | no overflow | none, after 10 extra iterations; setup −93.9 ps and hold +5.0 ps after its repair |
-| Detailed route | no violation | first route clean after iteration 6 (75 min on 10 threads, peak 22.8 GB); the ECO's route clean after iteration 4 in one attempt; `signoff` routing passes |
+| `clk` insertion delay and skew at SS (own report) | skew about 60 ps, mean under 400 ps | 363.3 to 450.7 ps, mean 395.1, skew 87.4 ps (skew missed); tree stage 419.2 to 480.2 ps, mean 441.6 (signoff-t) |
+| Hold buffers | about 460 | 1,206: 977 at the tree, 175 at global route (signoff-t), 54 in the ECO (missed) |
+| Global route | no overflow | none, after 10 extra iterations; setup −93.9 ps and hold +5.0 ps after its repair (signoff-t) |
+| Detailed route | no violation | first route clean after iteration 6 (signoff-t, 75 min on 10 threads, peak 22.8 GB); the ECO's route clean after iteration 6 in one attempt (53 min on 8 threads, peak 24.5 GB); `signoff` routing passes |
 | drc (the kit's deck, 108 of 540 windows) | no violation | passes |
 | lvs (metal and vias traced to the cells' pins; the kit has no LVS deck) | no short or open | passes |
-| Electrical (slew, capacitance) | the Liberty and SDC limits | passes |
-| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.00% (7.0 mV), VSS 1.95% (13.6 mV) at 113.9 mW (an estimate) |
-| `signoff` power at full load | — | 113.9 mW with the SRAMs' stated power (an estimate) |
-| Idle and half-rate power over full load | at most 15% and 60% | 6.93% and 58.86% of full-load standard-cell power at TT, gate-level activity on the final netlist with extracted parasitics (signoff-r: 10.90% and 61.04%); doc/power.rst |
+| Electrical (slew, capacitance) | the Liberty and SDC limits | fails: slew 0.3292 ns at 2 clock-gate `SE` pins at SS and 0.3207 ns at 4 at FF against 0.32 ns; TT and capacitance pass (signoff-t passed) |
+| Static IR drop at back-to-back sweeps | 2.4% | VDD 1.00% (7.0 mV), VSS 1.95% (13.6 mV) at 114.1 mW (an estimate) |
+| `signoff` power at full load | — | 114.1 mW with the SRAMs' stated power (an estimate) |
+| Idle and half-rate power over full load | at most 15% and 60% | 7.06% and 59.14% of full-load standard-cell power at TT, gate-level activity on the final netlist with extracted parasitics (signoff-t: 6.93% and 58.86%; the balance buffers moved ahead of gates run every cycle); doc/power.rst |
 | Bank enable, full load / idle | at most 30% / none | 24.14% for the worst of 8 banks / none in the idle run |
 | Clock-gated flops | at least 92% | 97.34% |
-| SLVT cells | at most 35% | 8.93% |
+| SLVT cells | at most 35% | 8.97% |
 | Scan shift simulation of nine chains (Icarus) | every chain flushes | 9 of 9 chains, 15,402 flops, on the final netlist; the selftest's crossed chains fail |
 | No control output unknown after reset (Icarus) | none | 0 of 2,248 checked edges on the final netlist |
 | Share of 2,048 points | 1,060 cycles | 1,060 |
 | Box change of 2,048 points | 8,192 cycles | 4,181 (counted from the request at the port) |
-| Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat (the bench's check, passing in signoff-t); 8 with `LANES = 1` in the stream unit bench |
+| Scaled-point latency with `out_ready` high | 8 cycles | 8 on every checked beat (the bench's check, passing in signoff-v); 8 with `LANES = 1` in the stream unit bench |
 | Line and branch coverage | 90% | 98.33% and 96.88% |
 | Mutants caught, all / control | 85% / 70% | 27 of 30 (90%) / 17 of 20 (85%); the six survivors are listed below |
 | Cells | about 52,000 | 127,411 after synthesis (missed, see runs/synth-lanes.rst) |
@@ -78,36 +85,49 @@ of the core reset that asserts on a `clk` edge (8066efc), and bring the
 one-lane build's latency to 8 cycles (5d6224c). Each has a test that fails
 on the RTL before it. The two-lane netlist that the flow synthesizes from
 5d6224c is that of 8066efc line for line, apart from source-line
-attributes, so run signoff-t is the layout of both.
+attributes, so runs signoff-t and signoff-v are layouts of both.
 
 The design is not signed off. What stays open, with its best figure and
 cause (the rows of `signoff/pending`):
 
-- setup: −62.7 ps at SS in the functional mode on 74 endpoints (0.80 ns
-  in all). The worst paths run from `in_last` into the enables of the
-  input stage's walk gate (−62.7, −54.0 and −51.5 ps at its three copies)
-  and from `out_ready` into an output buffer entry's gate (−34.0 and
-  −33.1 ps). On the worst, `in_last` passes three hold buffers (118 ps)
-  that a hold repair put on the port's net ahead of its fanout, and the
-  gate's clock arrives early because the copy sits high in the tree. TT,
-  FF and the shift mode pass, and hold passes everywhere. Sign-off's
-  report names only these five paths. In signoff-r (−40.6 ps on 88) the
-  worst paths lay inside the accumulator and lane pipelines, where the 5%
-  derate on clock paths that part at the trunk's second buffer cost more
-  than the miss (runs/route-r11.rst); the same accumulator path read
-  −93.9 ps after global route in signoff-t. The ECO repairs on the first
-  route's SPEF but reads the nets that it changes without wires, so it
-  printed −10.0 ps.
+- setup: −25.1 ps at SS in the functional mode on 47 endpoints (0.27 ns
+  in all), from `u_box_loop.add_b_select[1]` into
+  `u_lane[1].u_lane.u_magnitude` and from `u_box_loop.loop_mul_valid[5]`
+  into `u_lane[0].u_lane.u_weight` (−17.0 ps and 20 more endpoints), with
+  paths from the accumulator's weight and index registers. These are the
+  paths that signoff-t had behind its five worst; the ECO read them all
+  met (+0.1 ps at its end), and its estimate of the nets it changes and
+  routes again is still short of the routed result. The paths from
+  `in_last` and `out_ready` into clock-gate enables that missed by up to
+  62.7 ps in signoff-t now pass: the ECO no longer puts hold buffers
+  where it cannot see their wires, picks the port budgets' register on
+  routed arrivals, and moves balance buffers ahead of gates whose
+  enables miss (runs/route-r13.rst). TT, FF and the shift mode pass.
+- hold: −2.1 ps at FF on 10 endpoints (9.5 ps in all), the worst a scan
+  path into `u_input.beat_kz[11]`; the ECO had read hold met with its
+  5 ps margin. signoff-t passed hold (+5.0 ps at FF).
+- electrical: slew at two clock-gate `SE` pins (the scan-enable nets) of
+  `u_accumulator` 0.3292 ns at SS, and at four of `u_lane[1]` 0.3207 ns at
+  FF, against 0.32 ns (signoff-t passed). At the two of `u_accumulator`
+  the ECO's design repair, which reads the nets that it makes without
+  wires, put a BUFx4f repeater between the net's BUFx24 driver and 21 of
+  its gate pins, and the routed net is too slow for it. The four of
+  `u_lane[1]` were not traced.
+- Run signoff-u (the ECO of 3775a51, placement estimates for the whole
+  repair) read −56.8 ps setup on 138 endpoints and −20.1 ps hold, and
+  failed electrical the same way: its setup repair rebuffered on
+  estimates that the route did not bear out.
 - The ECO's route stopped once on a pin without an access point
   (DRT-1231) at `u_box_loop.add_b[32]$_DFF_P_/SE` in both signoff-q and
   signoff-r and then routed again (25 minutes lost in each run); in
-  signoff-t it routed in one attempt. The cause is not found.
-- Hold buffers: 1,230 against an aim of about 460.
-- `clk` skew at SS in the own report: 87.9 ps against an aim of about
+  signoff-t, signoff-u and signoff-v it routed in one attempt. The cause
+  is not found.
+- Hold buffers: 1,206 against an aim of about 460.
+- `clk` skew at SS in the own report: 87.4 ps against an aim of about
   60 ps (signoff-r: 58.1 ps).
 - Cells: 127,411 against the specification's estimate of about 52,000,
   and the locked cells limit of 104,000 is twice that estimate.
-- Mutants that the bench does not catch in signoff-t (each still wants a
+- Mutants that the bench does not catch in signoff-v (each still wants a
   better test; lines of 8066efc): `u_input.walk_enable` with the overrun
   term stuck at 1 (rtl/pme_input.sv:105); bit 23 of an exponent sum in
   `u_box_loop.u_exp` stuck at 0 (rtl/fp_exp.sv:103); the register read
@@ -127,7 +147,10 @@ cause (the rows of `signoff/pending`):
   out; the stream bench's sustained check allows 1,060 cycles where its
   own count gives 1,059, and counts stalls only while a sweep is active.
 
-Run signoff-r (ae3094b, runs/route-r11.rst) is the run before, on the RTL
+Run signoff-t (8066efc, runs/route-r12.rst) is the run before, with the
+ECO before these changes: SIGNOFF OPEN with setup −62.7 ps on 74
+endpoints, hold and electrical passing. Run signoff-r (ae3094b,
+runs/route-r11.rst) is the one before that, on the RTL
 before the four repairs and with the balance buffers ahead of the clock
 gates: setup −40.6 ps on 88 endpoints inside the pipelines, half-rate
 power 61.04%. Run signoff-s, the first of the balance buffers below the
@@ -157,11 +180,11 @@ of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
 `signoff run --early` on the placed database and the floorplan check,
-these last checks side by side. On commit 9aa2798 a clean clone's CI took
-2,060 s (34 min) with an empty HOME, alone on the machine: the bench
-232 s, the mutants 469 s and the unit selftest 229 s, all beside the
-flow, which took the whole time (b475c5f, at low priority beside a full
-run's router: 2,072 s; 4e05995, before the unit selftest: 1,753 s). Global placement is about 95% of the placement stage,
+these last checks side by side. On commit 6cc385b a clean clone's CI took
+1,946 s (32 min) with an empty HOME, beside the ECO route and sign-off of run
+signoff-v: the bench 205 s, the mutants 440 s and the unit selftest 196 s,
+all beside the flow, which took the whole time (9aa2798, alone on the
+machine: 2,060 s; 4e05995, before the unit selftest: 1,753 s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
 
