@@ -1391,8 +1391,8 @@ module pme_engine_tb;
   endtask
 
   task automatic test_registers();
-    logic [15:0] unmapped [12] = '{16'h0005, 16'h000f, 16'h0017, 16'h001a, 16'h001f, 16'h0028, 16'h002f, 16'h0033,
-                                   16'h004c, 16'h0fff, 16'h1200, 16'hffff};
+    logic [15:0] unmapped [15] = '{16'h0005, 16'h000f, 16'h0017, 16'h001a, 16'h001f, 16'h0028, 16'h002c, 16'h002d,
+                                   16'h002e, 16'h002f, 16'h0033, 16'h004c, 16'h0fff, 16'h1200, 16'hffff};
     int indices [6] = '{0, 1, 31, 32, 33, 63};
     logic [15:0] address;
     logic [31:0] status;

@@ -31,7 +31,9 @@ run_bench() {
       ;;
   esac
   obj=$build/obj_${name}_$tag
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" $options \
+  # X values (out-of-range reads among them) become seeded random values rather than 0, as in the other suites
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+      --top-module "$top" $options \
       -Mdir "$obj" $common "$gate" $units "$here/$top.sv" >"$obj.build.log" 2>&1; then
     echo "$name ($tag): build failed, see $obj.build.log"
     return 1
@@ -82,6 +84,7 @@ pme_sequencer.sv#s/DRAIN_CYCLES = 4'd15 + DRAIN_WIDTH'(LANES == 1);/DRAIN_CYCLES
 pme_sequencer.sv#s/assign hold_next = share_ending | beat_accept;/assign hold_next = share_ending;/#tb_stream_one_lane
 pme_reg_file.sv#s/    if (!request) begin/    if (!request | rst) begin/#tb_handshake
 pme_reg_file.sv#s/2'd2: read_value = {{16{sum_word\[79\]}}/2'd2: read_value = {{16{1'b0}}/#tb_handshake
+pme_reg_file.sv#s/access_addr\[6:2\] >= 5'd12 \&/access_addr[6:2] >= 5'd11 \&/#tb_handshake
 pme_reg_port.sv#s/assign answer = acknowledge \& (state == REQUEST | state == RETRY);/assign answer = acknowledge \& state == RETRY;/#tb_handshake
 pme_reg_port.sv#s/assign reg_ack = ack_q \& !rst;/assign reg_ack = ack_q;/#tb_handshake
 pme_reg_file.sv#s/complete \& !abandoned \& !rst_q)/complete \& !abandoned \& !rst)/#tb_reset_skew

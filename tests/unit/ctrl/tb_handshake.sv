@@ -296,6 +296,8 @@ module tb_handshake;
     check_read(16'h0049, 32'h1111_0006, "SUM 6 word 1");
     check_read(16'h004a, 32'hffff_8006, "SUM 6 word 2");
     check_read(16'h0033, 32'd0, "SUM word 3");
+    // the row below SUM 0 (0x002c to 0x002f) is unmapped and must not alias a sum
+    for (int w = 0; w < 4; w++) check_read(16'h002c + 16'(w), 32'd0, "below SUM 0");
     check_read(16'h004c, 32'd0, "past SUM 6");
 
     // commands
