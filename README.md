@@ -180,10 +180,11 @@ of the RTL and `signoff run signoff/pme_engine.toml --only lock,design,bench`.
 CI (`.ci/run`) runs that and coverage with mutants, beside synthesis and the
 flow through placement with `make flow-ci`, which also runs
 `signoff run --early` on the placed database and the floorplan check,
-these last checks side by side. On commit ec36453 a clean clone's CI took
-2,007 s (33 min) with an empty HOME, alone on the machine: the bench 214 s,
-the mutants 443 s and the unit selftest 189 s, all beside the flow, which
-took the whole time (6cc385b, beside the ECO route and sign-off of run
+these last checks side by side. On commit dd4236b a clean clone's CI took
+2,600 s (43 min) with an empty HOME, alone on the machine: the test target
+289 s, the mutants 593 s and the unit selftest 300 s, all beside the flow,
+which took the whole time. On commit ec36453 it took 2,007 s (33 min): the
+bench 214 s, the mutants 443 s and the unit selftest 189 s (6cc385b, beside the ECO route and sign-off of run
 signoff-v: 1,946 s; 4e05995, before the unit selftest: 1,753 s). Global placement is about 95% of the placement stage,
 and took as long on 4 threads as on 8 (runs/route-r10.rst), so CI stays
 well above its aim of 20 minutes.
