@@ -145,7 +145,10 @@ cause (the rows of `signoff/pending`):
   only in the stream unit bench around a real lane, its longer wait for
   the lane to empty before a loop has no test, and it has never been laid
   out; the stream bench's sustained check allows 1,060 cycles where its
-  own count gives 1,059, and counts stalls only while a sweep is active.
+  own count gives 1,059, and counts stalls only while a sweep is active;
+  the register unit bench (`tb_handshake`) counts strobes from time 0, so
+  from a random start (`+verilator+rand+reset+2`, not used by its suite)
+  it counts pulses of flops not yet reset and fails.
 
 Run signoff-t (8066efc, runs/route-r12.rst) is the run before, with the
 ECO before these changes: SIGNOFF OPEN with setup −62.7 ps on 74
